@@ -25,7 +25,7 @@ OPENROAD ?= openroad -no_splash -exit
 run_openroad = $(OPENROAD) -threads $(THREADS) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log
 
 .PHONY: all synth floorplan ir global_place place scan check-scan scan-sim scan-sim-fails check-floorplan check-floorplan-fails ci-place early picture function model ci clean mbist-sim mbist-sim-fails xcheck-sim xcheck-sim-fails slvt-share slvt-share-fails idle-power idle-power-fails
-.PHONY: cts route final gds layout-picture signoff FORCE
+.PHONY: cts global_route route final gds layout-picture signoff FORCE
 
 all: gds
 
@@ -103,14 +103,23 @@ $(STAMP_DIR)/5_cts: flow/cts.tcl flow/kit.tcl flow/reports.tcl constraints/flow.
 $(STAGE_DIR)/5_cts.odb: $(STAMP_DIR)/5_cts
 	$(call run_openroad,flow/cts.tcl,5_cts)
 
-# global and detailed routing, antennas and fill, with the final netlist and DEF
+# global routing with repair on its estimates
+global_route: $(STAGE_DIR)/6_1_global_route.odb
+
+$(STAMP_DIR)/6_1_global_route: flow/global_route.tcl flow/kit.tcl flow/reports.tcl constraints/flow.sdc constraints/$(TOP).sdc $(STAGE_DIR)/5_cts.odb FORCE
+	@$(call stamp)
+
+$(STAGE_DIR)/6_1_global_route.odb: $(STAMP_DIR)/6_1_global_route
+	$(call run_openroad,flow/global_route.tcl,6_1_global_route)
+
+# detailed routing, antennas and fill, with the final netlist and DEF
 route: $(STAGE_DIR)/6_final.odb
 
-$(STAMP_DIR)/6_route: flow/route.tcl flow/kit.tcl flow/reports.tcl constraints/flow.sdc constraints/$(TOP).sdc $(STAGE_DIR)/5_cts.odb FORCE
+$(STAMP_DIR)/6_route: flow/detail_route.tcl flow/kit.tcl constraints/flow.sdc constraints/$(TOP).sdc $(STAGE_DIR)/6_1_global_route.odb FORCE
 	@$(call stamp)
 
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.def &: $(STAMP_DIR)/6_route
-	$(call run_openroad,flow/route.tcl,6_route)
+	$(call run_openroad,flow/detail_route.tcl,6_2_detail_route)
 
 # extracted parasitics, and timing of every mode at both corners
 MODES = func shift capture mbist

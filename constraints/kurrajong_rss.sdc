@@ -65,10 +65,10 @@ port_budget $core 500 [get_ports cpl_ready] [get_ports {cpl_valid cpl_data*}]
 # axi4-lite
 port_budget $ctrl 1000 [get_ports axil_* -filter "direction == input"] [get_ports axil_* -filter "direction == output"]
 
-# scan, at 40% of the shift period
-# In the flow mode the chains are timed at the core period instead, and scan_en, which every
-# signed-off mode holds still, is not timed.
-if {$mode eq "flow"} {
+# scan, at 40% of the core clock's period in every mode
+# The chains reach the scan pins in every mode, so those are timed in each. scan_en is timed in
+# shift alone; the other modes hold it still, and the flow mode leaves it free and untimed.
+if {$mode ne "shift"} {
     port_budget $core [expr {0.4 * $core_period}] [get_ports scan_in*] [get_ports scan_out*]
 }
 

@@ -28,7 +28,7 @@ puts "memory clock pins taken off the tree [llength $memory_clocks]"
 set_wire_rc -clock -layer M5
 repair_clock_inverters
 clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
     -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -187,13 +187,17 @@ for {set round 0} {$round < 15} {incr round} {
 # core and control trees balanced
 # Every register access crosses between core_clk and ctrl_clk, which arrive on separate ports. The
 # earlier tree gets buffers at its root until the mean arrivals at the slow corner are within half
-# a buffer of each other.
+# a buffer of the set lead. The control tree is left 25 ps ahead here because after routing the
+# core tree, with its long trunks, came out 30 ps faster than this estimate and the control root,
+# mostly buffers, only 9 ps.
+set control_lead 25.0
 proc arrival_gap {} {
-    expr {[mean_clock_arrival core_clk ss] - [mean_clock_arrival ctrl_clk ss]}
+    global control_lead
+    expr {[mean_clock_arrival core_clk ss] - [mean_clock_arrival ctrl_clk ss] - $control_lead}
 }
 
 set gap [arrival_gap]
-puts [format "core minus control mean arrival before balancing %.1f ps" $gap]
+puts [format "core minus control mean arrival before balancing %.1f ps" [expr {$gap + $control_lead}]]
 set added 0
 set gain $step
 while {abs($gap) > $gain / 2 && $added < 40} {
@@ -206,7 +210,7 @@ while {abs($gap) > $gain / 2 && $added < 40} {
     set gap $new_gap
     incr added $count
 }
-puts [format "balancing buffers %d, core minus control mean arrival %.1f ps" $added $gap]
+puts [format "balancing buffers %d, core minus control mean arrival %.1f ps" $added [expr {$gap + $control_lead}]]
 
 # memories on the register tree
 # Each memory gets a buffer of its own at its clock pins, hung on the nearest leaf of the ungated

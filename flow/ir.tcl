@@ -8,10 +8,12 @@ set_parasitics
 set block [ord::get_db_block]
 
 # estimated full-load power
-# the memories take the specification's figure each; the rest of the 44 mW estimate is spread over
-# the placed cells by area, which on the floorplan are the taps, so the load is even across the rows
-set total_power 44.0e-3
-set memory_power {fakeram_256x64 3.0e-3 fakeregfile_64x64 2.0e-3 fakeregfile_128x64 2.0e-3}
+# The memories take their figures from the first routed design's workload (runs/signoff_first.rst):
+# 5.5 mW for each register file and 2.8 mW for each RAM. The cells take 20 mW, half as much again
+# as that run's 12.5 mW, spread by area; on the floorplan those are the taps, so the load is even
+# across the rows.
+set memory_power {fakeram_256x64 2.8e-3 fakeregfile_64x64 5.5e-3 fakeregfile_128x64 5.5e-3}
+set cells_power 20.0e-3
 set cells {}
 set cell_area 0
 set memories_total 0.0
@@ -26,7 +28,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
 }
-set cell_power [expr {$total_power - $memories_total}]
+set cell_power $cells_power
 foreach inst $cells {
     set master [$inst getMaster]
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cell_power * [$master getWidth] * [$master getHeight] / $cell_area}]

@@ -4,14 +4,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # straps
-# M5 to M7 carry the core current between the rails and the bump straps; M8 and M9 are for power only,
-# at 40% density, so that every 16 um landing pad covers two straps of its net
+# M5 to M7 carry the core current between the rails and the bump straps, and M6 and M7 are wide
+# because signals barely use them; M8 and M9 are for power only, at 40% density, so that every
+# 16 um landing pad covers two straps of its net
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -snap_to_grid
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -snap_to_grid
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.192 -pitch 5.4 -offset 0.513 -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 1.0 -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
 
@@ -24,7 +25,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# memories take the core's M5 straps on their M4 supply pins
+# memories
+# each memory draws several milliwatts through the thin M4 rails of its supply pins; M5 straps at
+# a close pitch over the memory take every rail up to the core's M6 straps
 set memory_masters {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -32,7 +35,9 @@ foreach inst [$block getInsts] {
     }
 }
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells [lsort -unique $memory_masters] -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.312 -spacing 0.408 -pitch 1.44 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 

@@ -22,6 +22,8 @@ estimate_parasitics -global_routing
 puts [slack_summary]
 
 # repair on the global routes
+# The hold margin covers the gap between these estimates and the extracted layout, which was up to
+# 9 ps on the paths between core_clk and ctrl_clk.
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -29,7 +31,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 global_route -start_incremental
 detailed_placement
@@ -40,25 +42,3 @@ puts [slvt_share]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/global_route_setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/global_route_hold.txt
 write_db $stage_dir/6_1_global_route.odb
-
-# detailed route
-# The kit has no antenna rules and no diode cell, so there is nothing for repair_antennas to
-# do; the check after routing must still find no violation.
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-write_db $stage_dir/6_2_detail_route.odb
-set antennas [check_antennas -report_file $report_dir/antennas.txt]
-if {$antennas} {
-    error "$antennas nets break the antenna rules after detailed routing"
-}
-
-# fill
-# plain fillers only: decap cells carry M1 shapes that can break spacing to routed wires
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-filler_placement $fillers
-global_connect
-check_placement
-
-# database, DEF and netlist, written before any extraction
-write_db $stage_dir/6_final.odb
-write_def $stage_dir/6_final.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $stage_dir/6_final.v

@@ -47,3 +47,8 @@ at SS, setup +215.6 ps and hold +5.0 ps at FF. The first detailed-routing
 pass ended with 17,804 violations, and the second pass was running when
 these records were committed. The violation count after the last pass is
 not known yet.
+
+The second attempt then routed clean: the router's last pass reported
+``Completing 100% with 0 violations`` after 1 h 38 min of detailed routing
+on 8 threads (peak 23.3 GB), with 365,020 um of wire and 626,535 vias. Its
+sign-off run is recorded in the first sign-off record.

@@ -10,3 +10,5 @@ credit compares ahead of the select,96,placement,53643,50490,181.872 x 139.860,5
 clock tree and repair,96,cts,53643,57947,181.872 x 139.860,53.0,8.9,0,4.2,not run,not run,,clock_tree.rst
 first route,96,global route,53643,,181.872 x 139.860,53.0,5.06,0,5.01,0,not run,,routing_first.rst
 second route,96,detailed route pass 1,53643,,181.872 x 139.860,53.0,5.34,0,5.01,0,17804 after pass 1,,routing_first.rst
+first routed design,96,signoff layout and timing,53643,58512,181.872 x 139.860,53.0,22.5,0,-3.68,0,0,8903,signoff_first.rst
+third route with drop and hold fixes,96,global route,53643,,181.872 x 139.860,53.0,5.27,0,11.28,0,not run,,signoff_first.rst

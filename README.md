@@ -18,19 +18,21 @@ macros along the south edge, register files on the east).
 
 Figures are from the runs named. Placement figures are on the RTL of commit
 ca23eee; the scan, MBIST, SLVT and idle-power figures are on the scan-stitched
-netlist of commit 88ac46d, before the credit change of ca23eee. Nothing is
-signed off yet: the design has been placed but not routed.
+netlist of commit 88ac46d, before the credit change of ca23eee. Routed figures
+are from the first routed design (flow of commit 91ad4b0) and its `signoff run`
+of the layout and timing checks (`runs/signoff_first.rst`). Nothing is signed
+off yet: the fixes for that run's misses (commit 36a04d1) are being routed.
 
 | Target (requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, func | 1.0 ns, setup uncertainty 30 ps | WNS +22.4 ps placed with ideal clocks; +8.9 ps after the tree and +5.1 ps at global route, placement and global-route parasitics | credit compares (`runs/credit_loop.rst`), clock tree (`runs/clock_tree.rst`), first route (`runs/routing_first.rst`) | open: not detail-routed, no sign-off timing |
-| Hold at FF | uncertainty 8 ps | +4.2 ps after the tree, +5.0 ps at global route, estimates | clock tree, first route | open: no sign-off timing |
-| Clock trees | core and control balanced within 30 ps | control minus core mean +7.1 ps (SS), -8.6 ps (FF) | clock tree | estimate |
+| Core clock at SS 0.63 V 100 C, func | 1.0 ns, setup uncertainty 30 ps | sign-off setup slack +22.5 ps (SS), +238.8 ps (FF) in every mode, first routed design | first sign-off (`runs/signoff_first.rst`) | met on the first routed design; to be confirmed after the fixes |
+| Hold at FF | uncertainty 8 ps | sign-off hold slack -2.06 ps (SS), -3.68 ps (FF), 21 endpoints on the AXI read data; +11.3 ps at FF on global-route estimates after the fix | first sign-off; third route | open |
+| Clock trees | core and control balanced within 30 ps | control minus core mean +28.8 ps (SS), +2.7 ps (FF) on the first routed design; clock slew 62.2 ps at TT on 8 pins (at most 60) | first sign-off | balance met; clock slew open |
 | Control clock, TCK, scan shift | 500 MHz, 50 MHz, 100 MHz | constraints in every mode; early sign-off passes sdc, constrained, exceptions | early sign-off fixed (`runs/constraints.rst`) | open: slack not yet measured |
 | Port budgets | ingress 400 ps, returns 450 ps, completions 500 ps, AXI4-Lite 1.0 ns, test pins 40% | in the SDC of all four modes; early sign-off passes | early sign-off fixed | open: slack not yet measured |
 | SLVT share | at most 32% of cells | 0.01% (4 of 51,088) on the scan-stitched netlist | `scripts/slvt_share` on 4_scan.v | met so far |
 | Idle power | at most 15% of full-load cell power | 5.5% (0.323 of 5.924 mW), typical corner, no clock tree, no parasitics | `scripts/idle_power` on 4_scan.v | estimate |
-| Static IR per rail | 3% at 1.25 times, 2.4% at the workload's power | VDD 1.53%, VSS 1.36% at the 44 mW estimate on the floorplan grid | floorplan grid IR (`runs/floorplan.rst`) | estimate; sign-off ir open |
+| Static IR per rail | 3% at 1.25 times, 2.4% at the workload's power | sign-off 4.81% VDD, 5.39% VSS at 81.66 mW on the first routed design; own estimate 0.78% VDD, 1.35% VSS on the strapped grid | first sign-off | open |
 | IPv4 throughput | 1,000 cycles a thousand descriptors | 1,000 | bench run test=workload | met |
 | IPv6 throughput | 288 / width cycles each | 3,000 at width 96 | bench run test=workload | met |
 | Latency, accept to `cpl_valid` | at most 12 cycles | IPv4 8, IPv6 10, asserted on every uncontended descriptor | bench, all runs | met |
@@ -44,22 +46,23 @@ signed off yet: the design has been placed but not routed.
 ## Status
 
 The RTL, testbench and reference model are complete at full size, and the
-flow runs through synthesis, the floorplan with its power grid, placement
-and scan stitching, with the clock tree and routing stages written.
-Closed: the function checks of the sign-off command
-(design, bench, mutants, coverage), the early sign-off of the constraints and
-taps on the placed database, and the project's floorplan, scan, MBIST,
-four-state, SLVT and idle-power scripts on the placed netlist.
+flow runs from synthesis to the GDS: floorplan with its power grid,
+placement, scan stitching, clock trees, global and detailed routing, fill,
+extraction and the GDS. The first routed design routed with no violation.
+Closed: the function checks of the sign-off command (design, bench, mutants,
+coverage); on the first routed design the sign-off checks placement, macros,
+grid, routing, antenna, power, corners, parasitics, electrical, sdc and
+exceptions; the project's floorplan, scan, MBIST, four-state, SLVT and
+idle-power scripts on the placed netlist.
 
-The clock tree stage and global routing have run (no overflow, setup and
-hold met on estimates). Detailed routing of the flow as committed was still
-running when these figures were taken.
-
-Open: detailed routing, the GDS and the final netlist, and so every
-sign-off check that needs them (gate simulation of the final netlist,
-equivalence, structure, crossings, timing in every mode, power, IR, DRC and
-LVS). Each stands in `signoff/pending`. The RTL is not frozen. Flat timing
-across a hierarchy does not apply, because the block is flat.
+Open, each in `signoff/pending` with its figure: static IR, hold slack,
+clock slew at TT and the scan port budgets (fixed in the flow and being
+routed again), the sign-off checks not yet run on the routed netlist
+(gatesim, equiv, rtl, structure, crossings, drc, lvs) and the run record.
+The own scripts have not yet run on the final netlist. The power workload
+was measured with full load only; the MBIST workload is not yet measured.
+The RTL is not frozen. Flat timing across a hierarchy does not apply,
+because the block is flat.
 
 ## Building and testing
 
@@ -74,7 +77,7 @@ that the floorplan script rejects a bad floorplan, and `signoff run --early`
 on the placed database. It ends with a line `N passed, N failed`.
 
 Other targets: `make synth`, `make floorplan`, `make ir`, `make place`,
-`make scan`, `make cts`, `make route`, `make final`, `make gds`, and the own
+`make scan`, `make cts`, `make global_route`, `make route`, `make final`, `make gds`, and the own
 checks `make check-scan scan-sim mbist-sim xcheck-sim slvt-share idle-power`
 (each with a `-fails` twin that must reject its bad input). `make signoff`
 rebuilds everything to the GDS and runs the sign-off command and the own

@@ -12,3 +12,4 @@ first route,96,global route,53643,,181.872 x 139.860,53.0,5.06,0,5.01,0,not run,
 second route,96,detailed route pass 1,53643,,181.872 x 139.860,53.0,5.34,0,5.01,0,17804 after pass 1,,routing_first.rst
 first routed design,96,signoff layout and timing,53643,58512,181.872 x 139.860,53.0,22.5,0,-3.68,0,0,8903,signoff_first.rst
 third route with drop and hold fixes,96,global route,53643,,181.872 x 139.860,53.0,5.27,0,11.28,0,not run,,signoff_first.rst
+third route with drop and hold fixes,96,detailed route and final report,53643,60147,181.872 x 139.860,53.0,20.04,0,-1.27,0,0,,signoff_first.rst

@@ -92,3 +92,17 @@ period now applies in every mode but shift, which has its own
 
 All four fixes are in the third route, whose detailed routing was running
 when this record was committed.
+
+Third route, with the four fixes
+--------------------------------
+
+Detailed routing of the flow of commit 36a04d1 ended with
+``Completing 100% with 0 violations`` (1 h 31 min on 8 threads), and the
+GDS was written (``126 cells, 3 memory black boxes, 0 errors``). The flow's
+own final report (``make final``, OpenSTA on the extracted parasitics, one
+corner per session) gave: func setup +20.0 ps (SS) and +232.3 ps (FF), hold
++10.9 ps (SS) and +3.1 ps (FF); shift hold -1.3 ps (SS) and +1.0 ps (FF);
+capture and mbist hold +2.9 ps or more at FF; control minus core mean clock
+arrival +10.8 ps (SS) and -7.4 ps (FF); 60,147 cells, 0.13% SLVT.
+``signoff run`` has not yet read this design, so none of its pending rows is
+settled by it.

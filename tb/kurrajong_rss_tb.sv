@@ -1347,6 +1347,59 @@ module kurrajong_rss_tb;
         fail($sformatf("MBIST_CTRL captured %b, expected %b", previous, want));
     endtask
 
+    // stuck bits in the macro models, by the macro numbers of MBIST_STATUS
+    typedef struct {
+      int macro;
+      int address;
+      int bit_index;
+      bit value;
+    } stuck_bit_t;
+
+    stuck_bit_t stuck_bits[$];
+
+    // The models find their instance by name, because a hierarchical path from the bench would not
+    // exist in a flattened netlist.
+    function automatic void place_stuck_bit(input int m, input int address, input int bit_index, input bit value);
+      stuck_bit_t stuck;
+      stuck = '{m, address, bit_index, value};
+      stuck_bits.push_back(stuck);
+      if (m < 8)
+        fakeram_256x64_faults::place($sformatf("u_freelist.u_ram%0d.u_macro", m), address, bit_index, value);
+      else if (m == 8)
+        fakeregfile_64x64_faults::place("u_ring_writer.u_ram.u_macro", address, bit_index, value);
+      else
+        fakeregfile_128x64_faults::place(m == 9 ? "u_cpl_stage.u_ram.u_macro_lo" : "u_cpl_stage.u_ram.u_macro_hi",
+                                         address, bit_index, value);
+    endfunction
+
+    function automatic void clear_stuck_bits();
+      stuck_bits.delete();
+      fakeram_256x64_faults::clear();
+      fakeregfile_64x64_faults::clear();
+      fakeregfile_128x64_faults::clear();
+    endfunction
+
+    // record of the first failing read in the read elements of March C-: up (r0, w1), up (r1, w0),
+    // down (r0, w1), down (r1, w0), up (r0)
+    function automatic logic [15:0] march_record(input int m);
+      int depth;
+      depth = m < 8 ? 256 : (m == 8 ? 64 : 128);
+      for (int element = 0; element < 5; element++)
+        for (int i = 0; i < depth; i++) begin
+          int address;
+          int lowest;
+          address = (element == 2 || element == 3) ? depth - 1 - i : i;
+          lowest = -1;
+          foreach (stuck_bits[k])
+            if (stuck_bits[k].macro == m && stuck_bits[k].address == address &&
+                stuck_bits[k].value != 1'(element % 2) && (lowest < 0 || stuck_bits[k].bit_index < lowest))
+              lowest = stuck_bits[k].bit_index;
+          if (lowest >= 0)
+            return {1'b1, 8'(address), 6'(lowest), 1'b0};
+        end
+      return '0;
+    endfunction
+
     // resets
     task automatic core_reset_pulse(input int low_cycles);
       @(negedge clk);
@@ -2171,15 +2224,26 @@ module kurrajong_rss_tb;
       auto_return = 0;
       audit(1);
 
-      // drops on a group held to its quota, then every counter cleared by a write of any value
+      // drops on every group held to its quota, then every counter cleared by a write of any value
       reg_write(ADDR_LOW_WM, 0);
-      reg_write(ADDR_QUOTA + 12, 4);
+      for (int g = 0; g < GROUPS; g++) begin
+        reg_write(ADDR_QUOTA + 12'(4 * g), 4);
+        reg_write(ADDR_ITABLE + 12'(4 * g), {22'd0, 4'(g), 6'(random_word())});
+      end
       wait_quiet();
       for (int i = 0; i < 10; i++)
         send(descriptor_for(3, 30), 0);
+      for (int g = 0; g < GROUPS; g++)
+        for (int i = 0; i < 6; i++)
+          send(descriptor_for(g, 30), 0);
       audit(1);
       if (model.dropped_credit < 6)
         fail($sformatf("only %0d drops before the counters were cleared", model.dropped_credit));
+      for (int g = 0; g < GROUPS; g++) begin
+        reg_read(ADDR_GROUP_DROPS + 12'(4 * g), value);
+        if (value == 0)
+          fail($sformatf("no drop of group %0d counted before the clear", g));
+      end
       for (int g = 0; g < GROUPS; g++)
         reg_write(ADDR_GROUP_DROPS + 12'(4 * g), random_word());
       for (int n = 0; n < 8; n++)
@@ -2336,6 +2400,8 @@ module kurrajong_rss_tb;
     endtask
 
     task automatic test_mbist();
+      logic [STATUS_BITS - 1:0] value;
+      logic [STATUS_BITS - 1:0] want;
       logic [2:0] flags;
       bit busy_seen;
       bit previous;
@@ -2382,6 +2448,69 @@ module kurrajong_rss_tb;
       wait_sent();
       auto_return = 0;
       audit(1);
+
+      // a stuck bit in every macro, the free-list ones in every byte, and a later one in macro 9
+      for (int m = 0; m < 8; m++)
+        place_stuck_bit(m, (37 * m + 45) % 256, 8 * ((m + 3) % 8) + (5 * m + 3) % 8, 1'(m + 1));
+      place_stuck_bit(8, 50, 9, 0);
+      place_stuck_bit(9, 20, 26, 1);
+      place_stuck_bit(9, 100, 2, 0);
+      place_stuck_bit(10, 77, 45, 0);
+      want = '0;
+      want[0] = 1;
+      for (int m = 0; m < 11; m++) begin
+        want[8 + 16 * m +: 16] = march_record(m);
+        want[2] |= want[8 + 16 * m + 15];
+      end
+
+      // each record holds its macro's first failing address and bit
+      mbist_request(1, previous);
+      tap_ir(4'h9);
+      value = '0;
+      for (int i = 0; i < 400 && !value[0]; i++)
+        tap_dr(3, '0, value);
+      if (!value[0])
+        fail($sformatf("MBIST with stuck bits still %b after 400 polls", value[2:0]));
+      mbist_expect_status(want);
+      mbist_expect_request(0);
+      reg_expect(ADDR_STATUS, 3);
+
+      // the core reset clears the records
+      clear_stuck_bits();
+      core_reset_pulse(8);
+      wait_open(INIT_LIMIT + 20);
+      mbist_expect_status('0);
+      random_traffic(300, 30, 90);
+      wait_sent();
+      audit(1);
+    endtask
+
+    // The march as a power workload. On an empty pipeline the drain ends within about twenty cycles
+    // of the request (specification, memory BIST), and the status read that follows takes longer than
+    // that through the TAP, so the window opens inside the march. The march of 2,560 cycles is still
+    // running, busy and not done, when the window closes 1,500 cycles later.
+    task automatic test_mbist_power();
+      logic [STATUS_BITS - 1:0] value;
+      logic [2:0] flags;
+      bit busy_seen;
+      bit previous;
+      start_up(1);
+      program_key({10{random_word()}});
+      program_random_table();
+      wait_quiet();
+      mbist_request(1, previous);
+      tap_ir(4'h9);
+      tap_dr(3, '0, value);
+      if (value[2:0] !== 3'b010)
+        fail($sformatf("MBIST status %b before the power window, expected busy", value[2:0]));
+      $display("FIGURE mbist_start_ns %0d", longint'($realtime));
+      tick(1500);
+      $display("FIGURE mbist_end_ns %0d", longint'($realtime));
+      tap_dr(3, '0, value);
+      if (value[2:0] !== 3'b010)
+        fail($sformatf("MBIST status %b after the power window, expected still busy", value[2:0]));
+      mbist_poll(400, 1, flags, busy_seen);
+      mbist_expect_status(STATUS_BITS'(1));
     endtask
 
     task automatic test_mbist_reset();
@@ -2563,6 +2692,8 @@ module kurrajong_rss_tb;
         tests.test_mbist();
       "mbist_reset":
         tests.test_mbist_reset();
+      "mbist_power":
+        tests.test_mbist_power();
       "idle":
         tests.test_idle();
       "random":

@@ -24,7 +24,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -no_splash -exit
 run_openroad = $(OPENROAD) -threads $(THREADS) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log
 
-.PHONY: all synth floorplan ir global_place place scan check-scan scan-sim scan-sim-fails check-floorplan check-floorplan-fails ci-place early picture function model ci clean mbist-sim mbist-sim-fails xcheck-sim xcheck-sim-fails slvt-share slvt-share-fails idle-power idle-power-fails
+.PHONY: all synth floorplan ir global_place place scan check-scan scan-sim scan-sim-fails check-floorplan check-floorplan-fails ci-place early picture function model ci clean mbist-sim mbist-sim-fails xcheck-sim xcheck-sim-fails slvt-share slvt-share-fails idle-power idle-power-fails mbist-power mbist-power-fails
 .PHONY: cts global_route route final gds layout-picture signoff FORCE
 
 all: gds
@@ -122,48 +122,50 @@ $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.def &: $(ST
 	$(call run_openroad,flow/detail_route.tcl,6_2_detail_route)
 
 # extracted parasitics, and timing of every mode at both corners
+export FINAL ?= 6_final
 MODES = func shift capture mbist
 final: $(REPORT_DIR)/6_final_summary.txt
 
-$(STAMP_DIR)/6_final: flow/final.tcl flow/kit.tcl flow/reports.tcl $(MODES:%=constraints/%.sdc) constraints/$(TOP).sdc $(STAGE_DIR)/6_final.odb FORCE
-	@$(call stamp,MODES=$(MODES))
+$(STAMP_DIR)/6_final: flow/final.tcl flow/kit.tcl flow/reports.tcl $(MODES:%=constraints/%.sdc) constraints/$(TOP).sdc $(STAGE_DIR)/$(FINAL).odb FORCE
+	@$(call stamp,MODES=$(MODES) FINAL=$(FINAL))
 
 $(REPORT_DIR)/6_final_summary.txt: $(STAMP_DIR)/6_final
-	rm -f $(STAGE_DIR)/6_final.spef
+	rm -f $(STAGE_DIR)/$(FINAL).spef
 	for mode in $(MODES); do \
 	    MODE=$$mode $(OPENROAD) -threads $(THREADS) flow/final.tcl 2>&1 | tee $(LOG_DIR)/6_final_$$mode.log; \
 	done
 	cat $(MODES:%=$(REPORT_DIR)/6_final_%.txt) > $@
 
 # layout stream with the kit's cells as instances
-gds: $(STAGE_DIR)/6_final.gds
+gds: $(STAGE_DIR)/$(FINAL).gds
 
-$(STAMP_DIR)/6_gds: flow/gds.py $(STAGE_DIR)/6_final.def FORCE
+$(STAMP_DIR)/6_gds: flow/gds.py $(STAGE_DIR)/$(FINAL).def FORCE
 	@$(call stamp,MACROS=$(MACROS))
 
-$(STAGE_DIR)/6_final.gds: $(STAMP_DIR)/6_gds
-	klayout -b -r flow/gds.py -rd design=$(STAGE_DIR)/6_final.def -rd gds=$@ 2>&1 | tee $(LOG_DIR)/6_gds.log
+$(STAGE_DIR)/$(FINAL).gds: $(STAMP_DIR)/6_gds
+	klayout -b -r flow/gds.py -rd design=$(STAGE_DIR)/$(FINAL).def -rd gds=$@ 2>&1 | tee $(LOG_DIR)/6_gds.log
 
 # routed layout picture, without the M8 and M9 grid
-layout-picture: $(STAGE_DIR)/6_final.gds
+layout-picture: $(STAGE_DIR)/$(FINAL).gds
 	klayout -b -r flow/layout_picture.py -rd gds=$< -rd image=runs/$(TOP)_layout.png
 
 # every level from its sources to the stream, then the sign-off command and the project's own checks
-OWN_CHECKS ?= check-scan scan-sim mbist-sim xcheck-sim slvt-share idle-power
+OWN_CHECKS ?= check-scan scan-sim mbist-sim xcheck-sim slvt-share idle-power mbist-power
 signoff: gds final
 	status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# every chain traced in the stitched netlist against its definition
-check-scan: $(STAGE_DIR)/4_scan.odb
-	scripts/scan_chains --netlist $(STAGE_DIR)/4_scan.v --chains $(STAGE_DIR)/4_scan_chains.txt | tee $(LOG_DIR)/4_scan_chains.log
+# every chain traced in a netlist, the signed-off one by default, against its definition
+SCAN_NETLIST ?= $(STAGE_DIR)/$(FINAL).v
+check-scan: $(STAGE_DIR)/4_scan.odb $(SCAN_NETLIST)
+	scripts/scan_chains --netlist $(SCAN_NETLIST) --chains $(STAGE_DIR)/4_scan_chains.txt | tee $(LOG_DIR)/scan_chains.log
 
-# a pattern shifted through every chain of the stitched netlist
-scan-sim: $(STAGE_DIR)/4_scan.odb | $(TEST_DIR)
-	scripts/scan_shift_sim --netlist $(STAGE_DIR)/4_scan.v --chains $(STAGE_DIR)/4_scan_chains.txt \
-	    --work $(TEST_DIR)/4_scan_shift | tee $(LOG_DIR)/4_scan_shift.log
+# a pattern shifted through every chain of that netlist
+scan-sim: $(STAGE_DIR)/4_scan.odb $(SCAN_NETLIST) | $(TEST_DIR)
+	scripts/scan_shift_sim --netlist $(SCAN_NETLIST) --chains $(STAGE_DIR)/4_scan_chains.txt \
+	    --work $(TEST_DIR)/scan_shift | tee $(LOG_DIR)/scan_shift.log
 
 # both checks must reject a netlist in which one chain link skips a flop
 scan-sim-fails: $(STAGE_DIR)/4_scan.odb | $(TEST_DIR)
@@ -177,8 +179,8 @@ scan-sim-fails: $(STAGE_DIR)/4_scan.odb | $(TEST_DIR)
 	echo "scan_shift_sim and scan_chains rejected the broken chain, as they should"
 
 # own checks on a netlist, the routed one by default
-CHECK_NETLIST ?= $(STAGE_DIR)/6_final.v
-POWER_SPEF ?= $(if $(filter %6_final.v,$(CHECK_NETLIST)),$(STAGE_DIR)/6_final.spef)
+CHECK_NETLIST ?= $(STAGE_DIR)/$(FINAL).v
+POWER_SPEF ?= $(if $(filter %$(FINAL).v,$(CHECK_NETLIST)),$(STAGE_DIR)/$(FINAL).spef)
 
 # memory BIST through the TAP, clean and with a stuck bit in each macro in turn
 mbist-sim: $(CHECK_NETLIST) | $(TEST_DIR) $(LOG_DIR)
@@ -222,6 +224,17 @@ idle-power-fails: $(CHECK_NETLIST) | $(TEST_DIR)
 	    echo "idle_power passed the open clock gates"; exit 1; \
 	fi
 	echo "idle_power rejected the open clock gates, as it should"
+
+# power on the MBIST march against the full-load figure of the last whole sign-off run
+FULL_LOAD_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+mbist-power: $(STAGE_DIR)/$(FINAL).odb
+	scripts/mbist_power --work $(STAGE_DIR)/mbist_power --full-load $(FULL_LOAD_REPORT) | tee $(LOG_DIR)/mbist_power.log
+
+# the check must fail when the full-load figure lies below the MBIST one
+mbist-power-fails: $(STAGE_DIR)/$(FINAL).odb | $(TEST_DIR)
+	status=0; scripts/mbist_power --work $(TEST_DIR)/mbist_power_low --full-load tests/cases/full_load_low.json || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "mbist_power passed a full load below the MBIST power (exit $$status)"; exit 1; fi
+	echo "mbist_power rejected the low full-load figure, as it should"
 
 # floorplan and scan targets on a database, by default the placed one
 CHECK_DATABASE ?= $(STAGE_DIR)/3_place.odb

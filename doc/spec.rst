@@ -406,14 +406,14 @@ status registers show lag by up to two cycles.
 
    * - Path element
      - Delay
-   * - Clock to output of the group and the counts
+   * - Clock to output of the counts
      - 70 ps
-   * - Group decode and 16-to-1 selection
-     - 110 ps
-   * - Sum of quota and borrow limit, 15 bits
-     - 120 ps
-   * - 14-bit compares against quota and the sum
-     - 110 ps
+   * - Room under the quota and under quota plus borrow limit, every group, 16-bit subtract
+     - 230 ps
+   * - Room flags for one and two descriptors, every group
+     - 50 ps
+   * - 16-to-1 selection of two flags by ``lk_group``, with the bypass select
+     - 80 ps
    * - Decision with pool watermark and cache availability
      - 50 ps
    * - Fan-out to 16 counters and selection of the next count
@@ -423,9 +423,11 @@ status registers show lag by up to two cycles.
    * - Setup
      - 30 ps
    * - Total
-     - 590 ps
+     - 610 ps
 
-About 380 ps remains of the 970 ps after uncertainty. The pool compare
+The rooms and their flags depend on registers alone, so they are formed for
+all sixteen groups ahead of the selection, and the group decode runs beside
+them. About 360 ps remains of the 970 ps after uncertainty. The pool compare
 against ``LOW_WM`` runs in parallel with the selection and is off the
 critical path.
 

@@ -31,6 +31,45 @@ clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L 
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
     -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# far leaves
+# The tree builder left two leaf buffers of the free-list clock over 40 um from their registers,
+# and those wires broke the 60 ps clock slew limit at TT after routing. A leaf of eight registers
+# or more whose driver stands over 30 um from their centre gets a buffer at that centre.
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set far_leaves {}
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks $iterm
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $sinks] < 8} continue
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    lassign [[$driver getInst] getLocation] x y
+    if {abs($centre_x - $x / $dbu) + abs($centre_y - $y / $dbu) > 30} {
+        lappend far_leaves [list [$net getName] $sinks $centre_x $centre_y]
+    }
+}
+foreach leaf $far_leaves {
+    lassign $leaf name sinks centre_x centre_y
+    set pins {}
+    foreach iterm $sinks {
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $name -load_pins $pins \
+        -location [list $centre_x $centre_y] -buffer_name clkbuf_far_leaf
+}
+puts "far leaves given a buffer [llength $far_leaves]"
 estimate_parasitics -placement
 
 # clock paths

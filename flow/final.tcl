@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 set mode $::env(MODE)
-read_db $stage_dir/6_final.odb
+set final [expr {[info exists ::env(FINAL)] ? $::env(FINAL) : "6_final"}]
+read_db $stage_dir/$final.odb
 read_timing
 set_parasitics
 
@@ -12,7 +13,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # parasitics
 # extracted once with the kit's rules and read for each corner, since the kit has one rule set
-set spef $stage_dir/6_final.spef
+set spef $stage_dir/$final.spef
 if {![file exists $spef]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef

@@ -24,7 +24,9 @@ puts [slack_summary]
 # repair on the global routes
 # The hold margin covers the gap between these estimates and the extracted layout, which was up to
 # 9 ps on the paths between core_clk and ctrl_clk.
-repair_design
+# The slew margin covers nets that the global routes take as short, such as the MBIST expected
+# data across the free-list memories, which came out at 379 ps against the 320 ps limit once routed.
+repair_design -slew_margin 25 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt

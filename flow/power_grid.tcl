@@ -5,14 +5,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # straps
 # M5 to M7 carry the core current between the rails and the bump straps, and M6 and M7 are wide
-# because signals barely use them; M8 and M9 are for power only, at 40% density, so that every
-# 16 um landing pad covers two straps of its net
+# because signals barely use them. M7 straps stay under the deck's 0.64 um width limit, so M7 has
+# twice as many straps at half the width. M8 and M9 are for power only, at 40% density, so that
+# every 16 um landing pad covers two straps of its net
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.192 -pitch 5.4 -offset 0.513 -snap_to_grid
-add_pdn_stripe -grid core -layer M7 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 1.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width 0.6 -spacing 0.75 -pitch 2.7 -offset 1.0 -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
 

@@ -13,3 +13,4 @@ second route,96,detailed route pass 1,53643,,181.872 x 139.860,53.0,5.34,0,5.01,
 first routed design,96,signoff layout and timing,53643,58512,181.872 x 139.860,53.0,22.5,0,-3.68,0,0,8903,signoff_first.rst
 third route with drop and hold fixes,96,global route,53643,,181.872 x 139.860,53.0,5.27,0,11.28,0,not run,,signoff_first.rst
 third route with drop and hold fixes,96,detailed route and final report,53643,60147,181.872 x 139.860,53.0,20.04,0,-1.27,0,0,,signoff_first.rst
+third route rebuilt from clean,96,signoff all but function checks,53643,60483,181.872 x 139.860,53.0,20.04,0,4.66,0,57 (M7 width),9108.1,signoff_second.rst

@@ -14,3 +14,4 @@ first routed design,96,signoff layout and timing,53643,58512,181.872 x 139.860,5
 third route with drop and hold fixes,96,global route,53643,,181.872 x 139.860,53.0,5.27,0,11.28,0,not run,,signoff_first.rst
 third route with drop and hold fixes,96,detailed route and final report,53643,60147,181.872 x 139.860,53.0,20.04,0,-1.27,0,0,,signoff_first.rst
 third route rebuilt from clean,96,signoff all but function checks,53643,60483,181.872 x 139.860,53.0,20.04,0,4.66,0,57 (M7 width),9108.1,signoff_second.rst
+fourth route with grid and slew fixes,96,signoff whole run,53643,60526,181.872 x 139.860,53.0,21.21,0,2.28,0,0,9115.2,signoff_second.rst

@@ -86,12 +86,26 @@ required, and the locked port limits give the scan pins a budget in shift
 only. The requirements set the test pins at 40% of their period with no
 mode named. This stays as an open row in the pending list.
 
-**rtl.** The comparison of the routed netlist with the RTL reports one
+**rtl.** The comparison of the routed netlist with the RTL reported one
 output (``axil_rresp[1]``) and 168 registers (``u_freelist.sram_addr[1]``,
 ``u_regs.count[1]`` to ``count[5]``) as different, 2 registers undecided and
-799 registers unmatched. The equivalence of the routed and the synthesized
-netlist passed, and every bench run passes on both netlists. The cause is
-not yet known; the row stays open.
+799 registers unmatched, while equiv (routed against synthesized netlist)
+and every gate-level bench run passed. The synthesis log shows the cause:
+
+.. code-block:: text
+
+   Widening base width of memory sram_addr ... by factor 4
+   Widening base width of memory count ... by factor 4
+
+Yosys had kept the register arrays as memories and widened them, so after
+``splitnets`` and ``rename`` the flop named ``sram_addr[1][0]`` holds bit 0
+of ``sram_addr[4]``, and the check paired it with the RTL's
+``sram_addr[1]``. The unmatched registers read such renamed registers, or
+read-address registers that the memory pass cloned. Synthesis with
+``proc``, ``memory_collect`` and ``memory_map`` ahead of ``synth`` keeps the
+RTL's names. That netlist (54,154 cells against 53,643, +1.1% area) was
+floorplanned and compared with the RTL by ``signoff run --only rtl``, which
+passed. It has not yet been placed and routed, so the row stays open.
 
 Timing ECO
 ----------
@@ -102,3 +116,63 @@ the wires of their 8 nets were removed, with the other cells locked. The
 incremental global route and the detailed router that followed routed every
 net again rather than the 8 (771,771 violations at 40% of the first pass),
 so the run was stopped and the fixes above went into the flow instead.
+
+Fourth route
+------------
+
+The flow of commit 2091d3a, with the three fixes above, routed with no
+violation. The detailed router held 11 violations through its last
+optimization passes and cleared them in its guide-tile passes. The tree builder's two far leaves got their buffers, and global
+route repaired 17 slew misses with 25 buffers. A whole ``signoff run`` with
+``--record`` read it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third route
+     - Fourth route
+   * - Placed cells
+     - 60,483
+     - 60,526
+   * - Setup slack, SS (func)
+     - +20.0 ps
+     - +21.2 ps
+   * - Hold slack, worst (FF)
+     - +4.7 ps
+     - +2.3 ps
+   * - Clock slew at TT (at most 60 ps)
+     - 78.4 ps
+     - 53.4 ps
+   * - Signal slew misses
+     - 43 to 49 pins
+     - 0
+   * - M7 width markers (drc)
+     - 57
+     - 0
+   * - Static drop (at most 2.4%)
+     - 1.93%
+     - 1.91%
+   * - Workload power
+     - 81.80 mW
+     - 81.81 mW
+
+Every check passed but rtl and sdc, which are open for the reasons above.
+The verdict was FAIL rather than OPEN because the pending rows of drc,
+clocks and electrical still stood; they are removed since. The drc check ran
+its deck on 57 of the die's 285 windows, as it does by default, so the rest
+of the die was not read.
+
+The own checks on the final netlist all passed: 16 chains traced and
+shifted, the MBIST run with a stuck bit in each of the eleven macros, 11
+control outputs known after reset, SLVT 0.14%, and idle power 14.8% of full
+load (limit 15%). The scan trace first failed on five chains, because it
+compared cell masters and timing repair had resized or changed the flavour
+of some scan flops; it now compares the links only. The MBIST and four-state
+simulations first failed to start from the make targets, since they ran
+their programs from the work folder by a relative path.
+
+The power check, run again with the bench's MBIST power window
+(``make mbist-power``, mode mbist, 3,657 to 5,156 ns inside the march), gave
+72.84 mW against 81.81 mW on the full-load workload, so full load stays the
+sign-off workload.

@@ -13,17 +13,12 @@ proc microns {value} {
     expr {double($value) / $dbu}
 }
 
-proc snap {value grid} {
-    expr {round(double($value) / $grid) * $grid}
-}
-
 proc snap_down {value grid} {
     expr {floor(double($value) / $grid + 1e-6) * $grid}
 }
 
 # outline
-# the core holds the synthesized cells and the memories at 53%, in a landscape of 1.3 to 1;
-# x snaps to sites and M5 tracks, y to rows
+# synthesized cell and memory area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,11 +30,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.53
-set aspect 1.3
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect)}] 0.432]
-set core_height [snap [expr {$core_area / $core_width}] 0.54]
+
+# outline frozen at RTL freeze, where 53% gave this core; the utilization is now reported against it
+set core_width 181.872
+set core_height 139.860
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -34,6 +34,12 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top \
 setattr -unset init
 hierarchy -check -top $top
 
+# register arrays become flip-flops before synthesis can widen them, which renamed each array's
+# registers after another element and left the comparison with the RTL pairing the wrong ones
+yosys proc
+memory_collect
+memory_map
+
 # generic synthesis, hierarchy kept for the count by unit
 synth -top $top -noabc
 opt -purge

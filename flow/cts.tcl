@@ -329,6 +329,85 @@ for {set round 0} {$round < 15} {incr round} {
     estimate_parasitics -placement
 }
 
+# registers on port paths
+# Sign-off holds each register on a port path within 5% of the period, 50 ps, of its clock's mean
+# arrival. The trimming above bounds a gate's mean only, and the leaves behind a gate spread around
+# it: in the fifth route a leaf of the free list's return gate arrived 52.7 ps after the core mean
+# at SS. Each core_clk register on a port path that lies more than a set bound from the mean now
+# moves up one buffer when late, where that brings it nearer, or gets a small buffer at its clock
+# pin when early, in rounds until none is left or none can move. The bound is half the limit, for
+# what routing moves.
+proc port_registers {} {
+    set inputs [get_ports {meta_* ret_* cpl_ready scan_in*} -filter "direction == input"]
+    set outputs [get_ports {meta_ready ret_ready cpl_valid cpl_data* scan_out*} -filter "direction == output"]
+    set names {}
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint] {
+        set iterm [lindex [sta::sta_to_db_pin [get_property $end endpoint]] 0]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+            dict set names [[$iterm getInst] getName] 1
+        }
+    }
+    foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint] {
+        set iterm [lindex [sta::sta_to_db_pin [get_property $end startpoint]] 0]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+            dict set names [[$iterm getInst] getName] 1
+        }
+    }
+    return $names
+}
+
+set port_bound 25.0
+set port_names [port_registers]
+set port_pins {}
+dict for {iterm time} [register_arrivals] {
+    if {[dict exists $port_names [[$iterm getInst] getName]]} {
+        lappend port_pins $iterm
+    }
+}
+puts [format "core_clk registers on port paths %d of %d instances found" [llength $port_pins] [dict size $port_names]]
+set port_hops 0
+set port_delays 0
+for {set round 0} {$round < 8} {incr round} {
+    set target [mean_clock_arrival core_clk ss]
+    set arrivals [register_arrivals]
+    set late {}
+    set early {}
+    set stuck 0
+    set latest -1e9
+    set earliest 1e9
+    foreach iterm $port_pins {
+        set offset [expr {[dict get $arrivals $iterm] - $target}]
+        set latest [expr {max($latest, $offset)}]
+        set earliest [expr {min($earliest, $offset)}]
+        if {$offset > $port_bound} {
+            set gain [hop_gain $iterm]
+            if {$gain > 0 && $gain < 2 * $offset} {
+                lappend late $iterm
+            } else {
+                incr stuck
+            }
+        } elseif {$offset < -$port_bound} {
+            dict lappend early [[$iterm getNet] getName] $iterm
+        }
+    }
+    puts [format "port round %d: from %.1f to %.1f ps about the mean of %.1f ps, %d moved up, %d nets delayed, %d late that can't move" \
+        $round $earliest $latest $target [llength $late] [dict size $early] $stuck]
+    if {![llength $late] && ![dict size $early]} break
+    foreach iterm $late {
+        hop_up $iterm
+        incr port_hops
+    }
+    estimate_parasitics -placement
+    dict for {net iterms} $early {
+        delay_pins $iterms 1 clock_port
+        incr port_delays
+    }
+    estimate_parasitics -placement
+}
+puts [format "port registers: %d moved up, %d delay buffers" $port_hops $port_delays]
+
 # core and control trees balanced
 # Every register access crosses between core_clk and ctrl_clk, which arrive on separate ports. The
 # earlier tree gets buffers at its root until the mean arrivals at the slow corner are within half

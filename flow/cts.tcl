@@ -444,6 +444,10 @@ puts [format "balancing buffers %d, core minus control mean arrival %.1f ps" $ad
 set memory_lead 50.0
 set memory_target [expr {[mean_clock_arrival core_clk ss] - $memory_lead}]
 
+# A leaf here is a net of the tree builder's own buffers that clocks registers or clock gates. The
+# net after a small delay buffer is none: in the sixth route's first tree the memories hung on
+# the BUFx2 buffers ahead of two clock gates, and the port registers behind the ingress gate went
+# from 22 ps to 38 ps after the core mean at SS.
 proc ungated_leaves {root} {
     set leaves {}
     set pending [list $root]
@@ -459,7 +463,8 @@ proc ungated_leaves {root} {
                 incr sinks
             }
         }
-        if {$sinks} {
+        set driver [$net getFirstOutput]
+        if {$sinks && $driver ne "NULL" && ![regexp {^clock_(delay|pad|port)_} [[$driver getInst] getName]]} {
             lappend leaves $net
         }
     }
@@ -476,6 +481,9 @@ foreach leaf [ungated_leaves $core_root] {
     if {[pin_arrival [$leaf getFirstOutput]] < $memory_target - 2 * $step} {
         lappend leaves $leaf
     }
+}
+if {![llength $leaves]} {
+    error "no leaf of the ungated core tree arrives $memory_lead ps ahead of the registers for the memories"
 }
 set memories {}
 foreach iterm $memory_clocks {
@@ -500,6 +508,7 @@ dict for {memory iterms} $memories {
     puts [format "%-36s on %-28s clock at %6.1f ps, %d buffers, target %6.1f ps" [$memory getName] [$net getName] \
         [pin_arrival [lindex $iterms 0]] $added $memory_target]
 }
+
 detailed_placement
 
 # constraints again, now that port budgets can follow the tree
@@ -524,6 +533,15 @@ estimate_parasitics -placement
 
 puts [clock_arrivals {core_clk ctrl_clk tck}]
 puts [slack_summary]
+set target [mean_clock_arrival core_clk ss]
+set offsets {}
+dict for {iterm time} [register_arrivals] {
+    if {[dict exists $port_names [[$iterm getInst] getName]]} {
+        lappend offsets [expr {$time - $target}]
+    }
+}
+puts [format "core_clk registers on port paths after repair: from %.1f to %.1f ps about the mean of %.1f ps at SS" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $target]
 puts [slvt_share]
 report_clock_skew
 report_design_area

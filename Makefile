@@ -388,12 +388,25 @@ model:
 	$(MAKE) -C model check BUILD=$(abspath $(BUILD))/model
 
 # the continuous-integration set, one line a step and a closing count
-CI_STEPS ?= function model ci-place check-floorplan-fails early
+# The steps of a group run side by side, each into its own log, which is printed when the group
+# ends: the function checks and the reference model beside the flow to global placement, whose
+# synthesis runs on one core, then the two checks that read the placed database, one after the
+# other, since each make of the flow rewrites the stage stamps.
+CI_GROUPS ?= function,model,ci-place check-floorplan-fails early
+CI_LOG_DIR = $(BUILD)/ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASSED: $$step"; \
-	    else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	@mkdir -p $(CI_LOG_DIR); passed=0; failed=0; \
+	for group in $(CI_GROUPS); do \
+	    steps="$${group//,/ }"; pids=""; \
+	    for step in $$steps; do \
+	        $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    set -- $$pids; \
+	    for step in $$steps; do \
+	        if wait $$1; then status=PASSED; passed=$$((passed + 1)); else status=FAILED; failed=$$((failed + 1)); fi; \
+	        shift; \
+	        echo "=== $$step"; cat $(CI_LOG_DIR)/$$step.log; echo "$$status: $$step"; \
+	    done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -236,3 +236,17 @@ and the test or run that covers it.
        changed before the incremental route
      - ``make eco`` on the fifth route, whose detailed routing had not
        ended at the time of the record (``runs/closure.rst``)
+   * - R23
+     - Port skew was 52.7 ps at SS against 50 ps on the free list's
+       ``ret_`` registers. The tree stage bounded each clock gate's mean
+       arrival only, and the registers behind a gate spread around it. The
+       memory step also took small delay buffers ahead of clock gates for
+       tree leaves, which slowed every register behind those gates
+     - serious
+     - The tree stage moves each ``core_clk`` register on a port path that
+       lies more than 25 ps after the core mean up one buffer, and delays
+       each that lies more than 25 ps before it, in rounds, and reports
+       their spread after repair. Memories hang only on nets of the tree's
+       own buffers
+     - sign-off clocks (port skew at SS, TT and FF) on the sixth route
+       (``runs/closure.rst``)

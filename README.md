@@ -137,11 +137,11 @@ flow through global placement with the floorplan and scan checks, the check
 that the floorplan script rejects a bad floorplan, and `signoff run --early`
 on the placed database. It ends with a line `N passed, N failed`. The
 function checks and the model run beside the flow, which takes most of
-the time. Timed one after the other on a clone of commit 0d1701d at 6
+the time. Timed one after the other on a clone of commit aa5fb6f at 6
 threads, with the tree stage running beside them: function checks 165 s,
 model 38 s, flow to global placement with its floorplan check 1,035 s,
 `check-floorplan-fails` 45 s, `signoff run --early` 318 s. With the first
-three side by side, the whole set took 1,595 s at 4 threads, with a
+three side by side (commit 2f02f36), the whole set took 1,595 s at 4 threads, with a
 detailed route running beside it.
 
 Other targets: `make synth`, `make floorplan`, `make ir`, `make place`,

@@ -1,19 +1,42 @@
-Fifth route and sign-off
-========================
+Sixth and fifth routes and sign-off
+===================================
 
-The fifth route places and routes the synthesis that maps register arrays
-to flip-flops first, with the fixes below put in together. The flow of
-commit 6a47c90 was run from an empty build folder at 8 threads with the
-committed files. An earlier build of the same flow stages (commit 36a1a43)
-gave the same figures at every stage that was compared, but its build
-folder and its sign-off report were lost, so none of its figures are used
-here.
+The sixth route is the flow of commit 0d1701d, run from an empty build
+folder at 8 threads with the committed files. It differs from the fifth
+route (commit 6a47c90) only in the clock tree stage, which now brings the
+registers on port paths near the core mean (design review R23, section
+Port skew below). The sections from Limits to ECO stage describe the fifth
+route, and the sixth route's figures are in Results.
 
-Detailed routing took 2 hours 57 minutes on this machine, about twice as
-long as in that earlier build, and ended with no violation
-(17,560, 2,150, 1,346, 30, 1, 1 and 0 after its passes). The whole
-``signoff run --record`` on the result gave SIGNOFF FAIL on one check,
-clocks, and passed the other 27.
+Sixth route
+-----------
+
+Synthesis gave 9,292 flops and scan stitching 16 chains of 567 to 568
+flops with one lockup latch, as in the fifth route. The tree stage's port-register pass, global routing and detailed routing:
+
+.. code-block:: text
+
+   port round 0: from -22.1 to 38.6 ps about the mean of 466.2 ps, 128 moved up, 0 nets delayed, 0 late that can't move
+   port round 1: from -21.8 to 22.3 ps about the mean of 465.9 ps, 0 moved up, 0 nets delayed, 0 late that can't move
+   core_clk registers on port paths after repair: from -29.1 to 34.0 ps about the mean of 473.7 ps at SS
+   global route: overflow 0; SS setup WNS +6.75 ps, FF hold WNS +11.17 ps (estimates)
+   detailed route: violations 17,140, 2,028, 1,314, 22 and 0 after its passes; 3 h 59 min; wire 371,404 um
+
+Detailed routing took 3 hours 59 minutes, with runs of the CI set beside
+it for part of that time. Two tries of the tree stage before this one
+were stopped, and their findings are in the stage:
+
+- The memory step hung memories on the small ``BUFx2`` delay buffers ahead
+  of two clock gates, which it took for tree leaves. On that tree the
+  port registers behind the ingress gate went from within 22.3 ps of the
+  core mean at SS, after the port pass, to 37.6 ps after the stage
+  (measured on the stage's database with the stage's wire estimates). A
+  leaf for a memory is now a net driven by one of the tree builder's own
+  buffers.
+- Run after the memory step, the port pass was followed by a crash of
+  ``repair_design`` (signal 11 in ``RepairDesign::repairDriver``). It stays
+  ahead of the core and control balancing, where it was when the stage
+  completed.
 
 Limits
 ------
@@ -221,6 +244,93 @@ the stage is not part of the signed-off flow.
 
 Results
 -------
+
+Sixth route
+~~~~~~~~~~~
+
+``signoff run signoff/kurrajong_rss.toml -j 8 --record`` on the sixth
+route (figures in ``runs/signoff.csv``), 2,235 s:
+
+.. code-block:: text
+
+   FAIL  clocks       40 of 45 items passed, 2233 s
+           fail slew/func/TT: 76.337 ps (at most 60), u_freelist.return_slot[0][30]$_DFF_P_/CLK; 37 of 8589 pins over
+           fail slew/shift/TT: 76.337 ps (at most 60), u_freelist.return_slot[0][30]$_DFF_P_/CLK; 37 of 9293 pins over
+           fail slew/capture/TT: 76.337 ps (at most 60), u_freelist.return_slot[0][30]$_DFF_P_/CLK; 37 of 9293 pins over
+           fail slew/mbist/TT: 76.337 ps (at most 60), u_freelist.return_slot[0][30]$_DFF_P_/CLK; 37 of 8589 pins over
+           fail pending/port_skew/*/SS/core_clk: nothing fails under the pending row kurrajong_rss:clocks:port_skew/*/SS/core_clk: remove the row
+   SIGNOFF FAIL kurrajong_rss (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Port skew, the fifth route's miss, passes: 43.96 ps against 50 ps (report
+figure ``port_skew_ns``). Clock slew at TT now fails: 76.3 ps against 60
+ps on 37 clock pins, the worst on a return-slot register of the free list.
+The fifth route had 50.9 ps. The port pass of the tree stage moved 128
+registers up one buffer each, onto the net ahead of their leaf buffer,
+and a register so moved is driven over a longer wire, with more load on
+that net. Which of the 37 pins belong to moved registers was not traced
+before this record. The row in ``signoff/pending`` now stands for the
+slew, and the port-skew row is gone. A fix to try: move a register up
+only where the net above it keeps the slew within a bound at the stage's
+estimate, or delay the early registers instead of moving the late ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth route
+     - Sixth route
+   * - Synthesized cells
+     - 54,041
+     - 54,030
+   * - Placed cells
+     - 60,411
+     - 60,644
+   * - Standard-cell area
+     - 9,119.7 um2
+     - 9,105.0 um2
+   * - Wire
+     - 372,841 um
+     - 371,404 um
+   * - Setup slack, SS (sign-off)
+     - +7.5 ps
+     - +13.8 ps
+   * - Hold slack, FF (sign-off)
+     - +0.8 ps
+     - +1.5 ps
+   * - Port skew, SS (at most 50 ps)
+     - 52.7 ps
+     - 44.0 ps
+   * - Clock slew, TT (at most 60 ps)
+     - 50.9 ps
+     - 76.3 ps
+   * - Static drop, worst rail (at most 2.4%)
+     - 1.90%
+     - 1.90%
+   * - Workload power
+     - 80.46 mW
+     - 80.42 mW
+   * - Idle against full-load cell power
+     - 11.0%
+     - 11.0% (1.239 / 11.217 mW)
+
+The flow's final report on the sixth route: func SS setup +13.83 ps, FF
+hold +1.49 ps; core mean arrival 435.3 ps at SS. Measured with the flow's
+extracted SPEF and constraints (a script outside the repository, the same
+search for port registers as the tree stage), port registers lay from
+-32.8 to +41.8 ps about a mean of 437.4 ps at SS.
+
+Own checks on the sixth route's routed netlist, each passed and each
+``-fails`` twin rejected its bad input: register names (9,292 flops,
+8,661 by name, 631 by alias, 0 unmatched), scan trace (16 chains of 567 to
+568, spread 0.18%) and shift (16 passed), MBIST with a stuck bit in each
+macro (12 passed), four-state outputs (11 passed), SLVT share 0.12%, idle
+power 11.0%. ``make clock-tree-power``: 2,037 tree cells, 0.776 mW, of
+it ungated 0.721 mW. ``make mbist-power`` and ``make handoff`` were not
+run on the sixth route.
+
+Fifth route
+~~~~~~~~~~~
+
 
 ``signoff run signoff/kurrajong_rss.toml --record`` on the fifth route
 (figures in ``runs/signoff.csv``):

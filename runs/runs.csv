@@ -16,3 +16,4 @@ third route with drop and hold fixes,96,detailed route and final report,53643,60
 third route rebuilt from clean,96,signoff all but function checks,53643,60483,181.872 x 139.860,53.0,20.04,0,4.66,0,57 (M7 width),9108.1,signoff_second.rst
 fourth route with grid and slew fixes,96,signoff whole run,53643,60526,181.872 x 139.860,53.0,21.21,0,2.28,0,0,9115.2,signoff_second.rst
 fifth route with flat array synthesis and small delay buffers,96,signoff whole run,54041,60411,181.872 x 139.860,53.0,7.46,0,0.84,0,0,9119.7,closure.rst
+sixth route with port registers near the mean,96,signoff whole run,54030,60644,181.872 x 139.860,53.0,13.83,0,1.49,0,0,9105.0,closure.rst

@@ -24,18 +24,20 @@ layout-picture`).
 
 Routed figures are from the fifth route, built from an empty build folder
 by the flow of commit 6a47c90 at 8 threads, and its whole `signoff run
---record` (figures in `runs/signoff.csv`, record in `runs/closure.rst`).
-The own checks ran on that route's final netlist. The design is not signed
-off: the run's verdict was FAIL on one check, clocks, whose port skew is
-2.7 ps over its limit at SS (listed in `signoff/pending`).
+--record`, except where a row names the sixth route (flow of commit
+0d1701d, same build conditions, `runs/closure.rst`), whose whole run is
+the one now in `runs/signoff.csv`. The design is not signed off: the sixth
+route's verdict was FAIL on one check, clocks, whose clock slew at TT is
+76.3 ps against 60 ps on 37 pins (listed in `signoff/pending`). Its port
+skew, the fifth route's miss, passes at 44.0 ps.
 
 | Target (requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS 0.63 V 100 C | 1.0 ns, setup uncertainty 30 ps | setup slack +11.4 ps in func and mbist, +7.5 ps in capture (SS) | fifth route, `signoff run` | met |
 | Hold at SS and FF | uncertainty 8 ps, 28 ps between clocks | worst hold slack +0.8 ps (FF, every mode), +11.7 ps at SS | fifth route, `signoff run` | met, narrowly |
 | Control clock, TCK, scan shift | 500 MHz, 50 MHz, 100 MHz | every mode met at SS, TT and FF (slack check, 84 items) | fifth route, `signoff run` | met |
-| Clock trees | core and control balanced within 30 ps, clock slew 60 ps | control minus core mean arrival +10.1 ps (SS), +0.6 ps (FF); clock slew 50.9 ps at TT | fifth route, flow's final report and `signoff run` | met |
-| Port skew | at most 50 ps at a 1 ns period | 52.7 ps at SS in func and mbist (`ret_` registers of the free list), 39.9 ps at TT, 33.4 ps at FF | fifth route, `signoff run` | open |
+| Clock trees | core and control balanced within 30 ps, clock slew 60 ps | control minus core mean arrival +10.1 ps (SS), +0.6 ps (FF); clock slew 50.9 ps at TT on the fifth route, 76.3 ps at TT on the sixth (37 pins over) | fifth and sixth routes, flow's final report and `signoff run` | open: clock slew on the sixth route |
+| Port skew | at most 50 ps at a 1 ns period | 44.0 ps (sixth route); the fifth route had 52.7 ps at SS | sixth route, `signoff run` | met on the sixth route |
 | Port budgets | ingress 400 ps, returns 450 ps, completions 500 ps, AXI4-Lite 1.0 ns, test pins 40% | constrained, sdc and slack pass | fifth route, `signoff run` | met |
 | Slew, capacitance, fanout | Liberty limits | electrical passes in every mode and corner (worst signal slew 315 ps at SS against 320) | fifth route, `signoff run` | met |
 | Static IR per rail | 2.4% at the workload's power, 3% at 1.25 times | VDD 1.90% (13.3 mV), VSS 1.83% at 80.46 mW (TT, full load); about 2.37% at 1.25 times, scaled | fifth route, `signoff run` | met; memory power is an estimate |
@@ -59,7 +61,8 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 ## Status
 
 The design is not signed off. Closed on the fifth route: every sign-off
-check but clocks, among them rtl and sdc, which the fourth route had open,
+check but clocks (port skew; on the sixth route port skew passes and clock
+slew fails), among them rtl and sdc, which the fourth route had open,
 and the own checks (register names, scan trace and shift, MBIST with
 injected faults, four-state outputs, SLVT share, idle power, MBIST power),
 each of which rejects its bad input (the `-fails` targets).
@@ -82,10 +85,13 @@ Changed since the fourth route:
 
 Open:
 
-- clocks. Port skew is 52.7 ps at SS against 50 ps on the `ret_` port
-  registers of the free list (`signoff/pending`). The tree stage bounds
-  every branch alike, so a port branch can end as far from the mean as any
-  other. This is the first attempt at this limit since the tree change.
+- clocks. On the sixth route clock slew at TT is 76.3 ps against 60 ps
+  on 37 clock pins, the worst on a return-slot register of the free list
+  (`signoff/pending`). The sixth route's tree stage brought port skew from
+  52.7 to 44.0 ps by moving 128 registers on port paths up one buffer
+  each (design review R23), and the slew rose in the same route; which
+  moved registers the 37 pins are was not yet traced. Every other check of
+  its whole run passed, with setup +13.8 ps and hold +1.5 ps.
 - The ECO stage (`make eco`, R22) repaired hold with 16 buffers and its
   detailed router began without the violations of the two earlier
   attempts, but reported 1,136 at 60% of its first pass and had not ended

@@ -112,25 +112,32 @@ $(STAMP_DIR)/6_1_global_route: flow/global_route.tcl flow/kit.tcl flow/reports.t
 $(STAGE_DIR)/6_1_global_route.odb: $(STAMP_DIR)/6_1_global_route
 	$(call run_openroad,flow/global_route.tcl,6_1_global_route)
 
-# detailed routing, antennas and fill, with the final netlist and DEF
-route: $(STAGE_DIR)/6_final.odb
+# detailed routing, antennas and fill, with the routed netlist and DEF
+route: $(STAGE_DIR)/6_3_route.odb
 
 $(STAMP_DIR)/6_route: flow/detail_route.tcl flow/kit.tcl constraints/flow.sdc constraints/$(TOP).sdc $(STAGE_DIR)/6_1_global_route.odb FORCE
 	@$(call stamp)
 
-$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.def &: $(STAMP_DIR)/6_route
+$(STAGE_DIR)/6_3_route.odb $(STAGE_DIR)/6_3_route.v $(STAGE_DIR)/6_3_route.def &: $(STAMP_DIR)/6_route
 	$(call run_openroad,flow/detail_route.tcl,6_2_detail_route)
 
-# repair on the routed database with extracted or given parasitics; only the nets that it changes,
-# and those in the router's own markers, are routed again
-eco: $(STAGE_DIR)/6_eco.odb
-export ECO_SPEF_SS ?= $(STAGE_DIR)/6_final.spef
-export ECO_SPEF_FF ?= $(STAGE_DIR)/6_final.spef
+# ECO on the routed database, which makes 6_final: register clock nets over the slew bound split,
+# then electrical, setup and hold repair on extracted parasitics; only the nets that it changes are
+# routed again, and with nothing to change the routed database is copied through. The parasitics
+# come from an extraction in a session of their own, or from ECO_SPEF (such as the sign-off
+# command's slow-corner SPEF).
+eco: $(STAGE_DIR)/6_final.odb
+ECO_SPEF ?= $(STAGE_DIR)/6_3_route.spef
+export ECO_SPEF_SS = $(ECO_SPEF)
+export ECO_SPEF_FF = $(ECO_SPEF)
 
-$(STAMP_DIR)/6_eco: flow/eco.tcl flow/kit.tcl flow/reports.tcl constraints/flow.sdc constraints/$(TOP).sdc $(STAGE_DIR)/6_final.odb $(ECO_SPEF_SS) $(ECO_SPEF_FF) FORCE
-	@$(call stamp,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF))
+$(STAGE_DIR)/6_3_route.spef: $(STAGE_DIR)/6_3_route.odb flow/extract.tcl
+	$(call run_openroad,flow/extract.tcl,6_3_extract)
 
-$(STAGE_DIR)/6_eco.odb $(STAGE_DIR)/6_eco.v $(STAGE_DIR)/6_eco.def &: $(STAMP_DIR)/6_eco
+$(STAMP_DIR)/6_eco: flow/eco.tcl flow/kit.tcl flow/reports.tcl constraints/flow.sdc constraints/$(TOP).sdc $(STAGE_DIR)/6_3_route.odb $(ECO_SPEF) FORCE
+	@$(call stamp,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPEF=$(ECO_SPEF))
+
+$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.def &: $(STAMP_DIR)/6_eco
 	$(call run_openroad,flow/eco.tcl,6_3_eco)
 
 # extracted parasitics, and timing of every mode at both corners
@@ -168,7 +175,7 @@ unit-picture: $(STAGE_DIR)/$(FINAL).odb flow/unit_picture.tcl flow/picture.py | 
 
 # views for chip integration, built again from the final files and read back by the tools that use them
 # The final files are named in the recipe and not as prerequisites, because their rules would rebuild
-# every stage whose sources changed after the database was made: run make route final gds first. The
+# every stage whose sources changed after the database was made: run make final gds first. The
 # kit has one extraction rule set, so each corner's SPEF is a copy of the one extraction. The timing
 # models take the functional constraints without the input driver and the output load, and the netlist
 # simulations run again only when their logs are older than the netlist. A read-back that stops early
@@ -193,7 +200,7 @@ endef
 
 handoff: | $(LOG_DIR)
 	for file in $(HANDOFF_INPUTS); do \
-	    test -f $(STAGE_DIR)/$$file || { echo "$(STAGE_DIR)/$$file is missing: run make route final gds first"; exit 1; }; \
+	    test -f $(STAGE_DIR)/$$file || { echo "$(STAGE_DIR)/$$file is missing: run make final gds first"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(addprefix $(HANDOFF_DIR)/,checks logs liberty/constraints spef constraints timing ir simulation)

@@ -25,7 +25,7 @@ filler_placement $fillers
 global_connect
 check_placement
 
-# database, DEF and netlist, written before any extraction
-write_db $stage_dir/6_final.odb
-write_def $stage_dir/6_final.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $stage_dir/6_final.v
+# database, DEF and netlist, written before any extraction; the ECO stage makes 6_final from them
+write_db $stage_dir/6_3_route.odb
+write_def $stage_dir/6_3_route.def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $stage_dir/6_3_route.v

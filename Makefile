@@ -106,8 +106,8 @@ $(STAGE_DIR)/5_cts.odb: $(STAMP_DIR)/5_cts
 # global routing with repair on its estimates
 global_route: $(STAGE_DIR)/6_1_global_route.odb
 
-$(STAMP_DIR)/6_1_global_route: flow/global_route.tcl flow/kit.tcl flow/reports.tcl constraints/flow.sdc constraints/$(TOP).sdc $(STAGE_DIR)/5_cts.odb FORCE
-	@$(call stamp)
+$(STAMP_DIR)/6_1_global_route: flow/global_route.tcl flow/clock_split.tcl flow/kit.tcl flow/reports.tcl constraints/flow.sdc constraints/$(TOP).sdc $(STAGE_DIR)/5_cts.odb FORCE
+	@$(call stamp,GRT_CLOCK_SLEW=$(GRT_CLOCK_SLEW))
 
 $(STAGE_DIR)/6_1_global_route.odb: $(STAMP_DIR)/6_1_global_route
 	$(call run_openroad,flow/global_route.tcl,6_1_global_route)
@@ -116,10 +116,13 @@ $(STAGE_DIR)/6_1_global_route.odb: $(STAMP_DIR)/6_1_global_route
 route: $(STAGE_DIR)/6_3_route.odb
 
 $(STAMP_DIR)/6_route: flow/detail_route.tcl flow/kit.tcl constraints/flow.sdc constraints/$(TOP).sdc $(STAGE_DIR)/6_1_global_route.odb FORCE
-	@$(call stamp)
+	@$(call stamp,ROUTE_THREADS=$(ROUTE_THREADS))
 
+# Detailed routing has its own thread count, since it is most of the run and scales with threads;
+# the result depends on the count, so a run that is to repeat another gives the same one.
+ROUTE_THREADS ?= $(THREADS)
 $(STAGE_DIR)/6_3_route.odb $(STAGE_DIR)/6_3_route.v $(STAGE_DIR)/6_3_route.def &: $(STAMP_DIR)/6_route
-	$(call run_openroad,flow/detail_route.tcl,6_2_detail_route)
+	$(OPENROAD) -threads $(ROUTE_THREADS) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/6_2_detail_route.log
 
 # ECO on the routed database, which makes 6_final: register clock nets over the slew bound split,
 # then electrical, setup and hold repair on extracted parasitics; only the nets that it changes are
@@ -134,7 +137,7 @@ export ECO_SPEF_FF = $(ECO_SPEF)
 $(STAGE_DIR)/6_3_route.spef: $(STAGE_DIR)/6_3_route.odb flow/extract.tcl
 	$(call run_openroad,flow/extract.tcl,6_3_extract)
 
-$(STAMP_DIR)/6_eco: flow/eco.tcl flow/kit.tcl flow/reports.tcl constraints/flow.sdc constraints/$(TOP).sdc $(STAGE_DIR)/6_3_route.odb $(ECO_SPEF) FORCE
+$(STAMP_DIR)/6_eco: flow/eco.tcl flow/clock_split.tcl flow/kit.tcl flow/reports.tcl constraints/flow.sdc constraints/$(TOP).sdc $(STAGE_DIR)/6_3_route.odb $(ECO_SPEF) FORCE
 	@$(call stamp,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPEF=$(ECO_SPEF))
 
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.def &: $(STAMP_DIR)/6_eco

@@ -274,7 +274,7 @@ Hand-off views
 
 ``make handoff`` collects the views that integration receives in
 ``build/kurrajong_rss/handoff``. It takes the routed database and the files
-made from it as they stand, so ``make route final gds`` must run first. Each
+made from it as they stand, so ``make final gds`` must run first. Each
 view is then read back by the tool that uses it, and ``summary.txt`` lists
 the outcome for each.
 

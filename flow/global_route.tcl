@@ -21,9 +21,24 @@ global_route -congestion_iterations 30 -congestion_report_file $report_dir/conge
 estimate_parasitics -global_routing
 puts [slack_summary]
 
+# register clock nets split
+# On the sixth route two gated return-slot trees ended with 64 registers on one BUFx24 each, after
+# the tree stage moved their late port registers up one buffer, and sign-off read 76.3 ps of clock
+# slew at TT against 60 ps. Nets over the bound get a second buffer for their far half here, before
+# the repairs, on the global routes' estimates, which read those nets lower than the extracted
+# layout does; the ECO stage splits any that are still over after routing.
+source [file join [file dirname [info script]] clock_split.tcl]
+set clock_slew_bound [expr {[info exists ::env(GRT_CLOCK_SLEW)] ? $::env(GRT_CLOCK_SLEW) : 40.0}]
+global_route -start_incremental
+split_clock_nets $block $clock_slew_bound grt
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_clock_split.rpt
+estimate_parasitics -global_routing
+
 # repair on the global routes
-# The hold margin covers the gap between these estimates and the extracted layout, which was up to
-# 9 ps on the paths between core_clk and ctrl_clk.
+# The hold margin covers the gap between these estimates and the extracted layout: with a margin of
+# 12 ps the sixth route read +11.2 ps here and +1.5 ps at FF in sign-off, so 16 ps is meant to leave
+# about 5 ps for a top that times the block flat.
 # The slew margin covers nets that the global routes take as short, such as the MBIST expected
 # data across the free-list memories, which came out at 379 ps against the 320 ps limit once routed.
 repair_design -slew_margin 25 -cap_margin 20
@@ -33,7 +48,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 16
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 global_route -start_incremental
 detailed_placement

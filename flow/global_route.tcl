@@ -14,26 +14,26 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# register clock nets split
+# On the sixth route two gated return-slot trees ended with 64 registers on one BUFx24 each, after
+# the tree stage moved their late port registers up one buffer, and sign-off read 76.3 ps of clock
+# slew at TT against 60 ps. Nets over the bound get a second buffer for their far half here, on the
+# placement estimates, before global routing and the repairs; the ECO stage splits any that are
+# still over after routing. (Split after global routing, inside an incremental route, the repair
+# that followed stopped with EST-0104, inconsistent parasitics state.)
+source [file join [file dirname [info script]] clock_split.tcl]
+set clock_slew_bound [expr {[info exists ::env(GRT_CLOCK_SLEW)] ? $::env(GRT_CLOCK_SLEW) : 40.0}]
+estimate_parasitics -placement
+split_clock_nets $block $clock_slew_bound grt
+detailed_placement
+check_placement
+
 # global route
 # the router stops with an error when its congestion iterations leave overflow
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [slack_summary]
-
-# register clock nets split
-# On the sixth route two gated return-slot trees ended with 64 registers on one BUFx24 each, after
-# the tree stage moved their late port registers up one buffer, and sign-off read 76.3 ps of clock
-# slew at TT against 60 ps. Nets over the bound get a second buffer for their far half here, before
-# the repairs, on the global routes' estimates, which read those nets lower than the extracted
-# layout does; the ECO stage splits any that are still over after routing.
-source [file join [file dirname [info script]] clock_split.tcl]
-set clock_slew_bound [expr {[info exists ::env(GRT_CLOCK_SLEW)] ? $::env(GRT_CLOCK_SLEW) : 40.0}]
-global_route -start_incremental
-split_clock_nets $block $clock_slew_bound grt
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_clock_split.rpt
-estimate_parasitics -global_routing
 
 # repair on the global routes
 # The hold margin covers the gap between these estimates and the extracted layout: with a margin of

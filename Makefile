@@ -103,13 +103,14 @@ $(STAMP_DIR)/5_cts: flow/cts.tcl flow/kit.tcl flow/reports.tcl constraints/flow.
 $(STAGE_DIR)/5_cts.odb: $(STAMP_DIR)/5_cts
 	$(call run_openroad,flow/cts.tcl,5_cts)
 
-# global routing with repair on its estimates
+# register clock nets over a slew bound split, then global routing with repair on its estimates
 global_route: $(STAGE_DIR)/6_1_global_route.odb
 
-$(STAMP_DIR)/6_1_global_route: flow/global_route.tcl flow/clock_split.tcl flow/kit.tcl flow/reports.tcl constraints/flow.sdc constraints/$(TOP).sdc $(STAGE_DIR)/5_cts.odb FORCE
+$(STAMP_DIR)/6_1_global_route: flow/global_route.tcl flow/split.tcl flow/clock_split.tcl flow/kit.tcl flow/reports.tcl constraints/flow.sdc constraints/$(TOP).sdc $(STAGE_DIR)/5_cts.odb FORCE
 	@$(call stamp,GRT_CLOCK_SLEW=$(GRT_CLOCK_SLEW))
 
 $(STAGE_DIR)/6_1_global_route.odb: $(STAMP_DIR)/6_1_global_route
+	$(call run_openroad,flow/split.tcl,5_1_clock_split)
 	$(call run_openroad,flow/global_route.tcl,6_1_global_route)
 
 # detailed routing, antennas and fill, with the routed netlist and DEF

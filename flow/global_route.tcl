@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-read_db $stage_dir/5_cts.odb
+read_db $stage_dir/5_1_clock_split.odb
 read_timing
 set_parasitics
 set ::clock_tree_built 1
@@ -13,20 +13,6 @@ set block [ord::get_db_block]
 # signals and clocks stay on M7 and below; M8 and M9 carry only the grid
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-
-# register clock nets split
-# On the sixth route two gated return-slot trees ended with 64 registers on one BUFx24 each, after
-# the tree stage moved their late port registers up one buffer, and sign-off read 76.3 ps of clock
-# slew at TT against 60 ps. Nets over the bound get a second buffer for their far half here, on the
-# placement estimates, before global routing and the repairs; the ECO stage splits any that are
-# still over after routing. (Split after global routing, inside an incremental route, the repair
-# that followed stopped with EST-0104, inconsistent parasitics state.)
-source [file join [file dirname [info script]] clock_split.tcl]
-set clock_slew_bound [expr {[info exists ::env(GRT_CLOCK_SLEW)] ? $::env(GRT_CLOCK_SLEW) : 40.0}]
-estimate_parasitics -placement
-split_clock_nets $block $clock_slew_bound grt
-detailed_placement
-check_placement
 
 # global route
 # the router stops with an error when its congestion iterations leave overflow

@@ -235,7 +235,9 @@ and the test or run that covers it.
        resized cells, and destroys the wires of only the nets whose pins
        changed before the incremental route
      - ``make eco`` on the fifth route, whose detailed routing had not
-       ended at the time of the record (``runs/closure.rst``)
+       ended at the time of the record, and on the sixth, whose detailed
+       routing walked the whole die in each pass and stopped with DRT-1231
+       after 2 h 10 min (``runs/closure.rst``); not yet covered
    * - R23
      - Port skew was 52.7 ps at SS against 50 ps on the free list's
        ``ret_`` registers. The tree stage bounded each clock gate's mean
@@ -250,3 +252,16 @@ and the test or run that covers it.
        own buffers
      - sign-off clocks (port skew at SS, TT and FF) on the sixth route
        (``runs/closure.rst``)
+   * - R24
+     - Clock slew was 76.3 ps at TT against 60 ps on the sixth route. The
+       tree stage's port pass moved all 64 late registers of a return
+       slot's gated tree up one buffer, onto the tree's root net, so one
+       ``BUFx24`` drove them across 11 um of wire
+     - serious
+     - Register clock nets whose pins pass a slew bound get a copy of their
+       buffer for the far half of their sinks, in a step ahead of global
+       routing (40 ps at SS on placement estimates) and in the ECO stage
+       (57 ps at SS on extracted parasitics)
+     - the split step on the seventh route's tree (the two return-slot
+       nets split); sign-off clocks on a route that carries it, not yet
+       run (``runs/closure.rst``)

@@ -1,12 +1,98 @@
-Sixth and fifth routes and sign-off
-===================================
+Clock slew, ECO and the seventh route; sixth and fifth routes and sign-off
+=========================================================================
 
 The sixth route is the flow of commit 0d1701d, run from an empty build
 folder at 8 threads with the committed files. It differs from the fifth
 route (commit 6a47c90) only in the clock tree stage, which now brings the
 registers on port paths near the core mean (design review R23, section
 Port skew below). The sections from Limits to ECO stage describe the fifth
-route, and the sixth route's figures are in Results.
+route, and the sixth route's figures are in Results. Its one miss, clock
+slew at TT, is traced in the next section, with the ECO that was tried on
+it and the flow change that followed (design review R24).
+
+Clock slew on the sixth route
+-----------------------------
+
+Sign-off read 76.3 ps of clock slew at TT against 60 ps on 37 register
+clock pins. The pins were listed with OpenSTA on sign-off's own database,
+libraries and TT parasitics: all 37 are on one net, ``clknet_0__16553_``,
+the root net of the gated tree of the free list's first return slot, which
+drives all 64 registers ``u_freelist.return_slot[0][*]`` from one
+``BUFx24`` at 90.9, 16.7 um. The tree builder had built that tree with a
+root buffer and leaf buffers (path depth 2). The registers are port
+registers (``ret_*`` inputs) and came out more than 25 ps after the core
+mean, so the tree stage's port pass moved each of them up one buffer, and
+the 64 registers ended on the root net. Its driver's slew is 25.5 ps; the
+far registers, 11 um away, see 76.3 ps through the wire. The second
+return slot's root net, ``clknet_0__16550_``, is built the same way and read
+56.7 ps at SS in the flow's extraction. The same registers were also the
+latest port registers at SS (about 37 ps after the core mean), so the slow
+edge cost port skew as well.
+
+ECO on the sixth route
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage now makes ``6_final`` from the routed database
+(``6_3_route``), on parasitics extracted in a session of their own, and
+first gives each register clock net whose pins pass a slew bound at SS a
+copy of its buffer for the far half of its sinks (``flow/clock_split.tcl``).
+Run on the sixth route at 8 threads (commit 1f9b28c, bound 50 ps at SS,
+hold margin 6 ps):
+
+.. code-block:: text
+
+   eco slack before repair: ss setup WNS 13.83 ps, ff hold WNS 1.49 ps
+   clock net clknet_3_2_0_u_freelist.gated_clock_regs: 7 register clock pins over 50 ps, worst 52.3 ps; 6 of 13 sinks to clock_split_0
+   clock net clknet_0__16553_: 52 over, worst 79.2 ps; 32 of 64 sinks to clock_split_1 (BUFx24)
+   clock net clknet_0__16550_: 37 over, worst 56.7 ps; 32 of 64 sinks to clock_split_2 (BUFx24)
+   eco slack after repair, new nets without wire: ss setup 13.83 ps, ff hold 6.06 ps
+   eco: 27 cells added, 0 resized, 0 removed
+   detailed route: 2,065 violations after its first pass (56 min), 1,831 after the second
+   [ERROR DRT-1231] Pin u_freelist.u_ram1.fail_addr[7]$_SDFFE_PP0P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_freelist.sram_addr[2][2]$_DFF_P_/SI does not have access point
+
+The detailed router kept the routed nets through its first three passes, as
+it does with a routed database, but each pass still walked the whole die
+(about 55 minutes at 8 threads and 25 GB), and the violations it found
+(712 M1 and 1,156 M2 spacing among them) were not on the 27 new cells
+alone. Which shapes they were is not known, since the router stopped
+before it wrote its report: at the start of its third pass it met two
+scan-in pins of flops that the ECO had not touched without an access point
+(DRT-1231), 2 hours 10 minutes into the stage. A first start of the same
+stage had read the slews in the library's unit against a bound in seconds,
+split every clock net, and was stopped before routing.
+
+With the ECO's routing at two hours or more for any change on this block,
+the split moved ahead of global routing, where the repairs and the router
+take it in (``flow/split.tcl``, in a session of its own: in the global-route
+session, after an estimate, the edited nets made the next
+``repair_design`` stop with EST-0104, inconsistent parasitics state). On
+the placement estimates at the slow corner, with a bound of 40 ps, it
+splits the same two return-slot nets (45.0 and 45.2 ps there), the
+free-list leaf (45.5 ps) and one core branch net (40.5 ps). The ECO keeps
+the split for nets still over 57 ps at SS after routing, and its setup and
+hold margins are now zero, so that it changes nothing on a route that
+meets sign-off. The global-route stage's hold margin went from 12 to 16 ps,
+since 12 ps there left +1.5 ps at FF in sign-off.
+
+Repeatability
+~~~~~~~~~~~~~
+
+A clean clone of commit 1f9b28c, built with an empty build folder and an
+empty ``HOME`` at 8 threads, gave the sixth route's files byte for byte
+through global routing (``sha256sum``): ``1_synth.v``, ``4_scan.v``,
+``4_scan_chains.txt``, ``3_place.odb``, ``4_scan.odb``, ``5_cts.odb`` and
+``6_1_global_route.odb``. Its detailed routing, stopped at 30% of the first
+pass, had the same violation count there as the sixth route's (3,565).
+
+Seventh route
+~~~~~~~~~~~~~
+
+The seventh route continues that clone with the flow of commit
+49af2de: the stages to the clock tree are the clone's, unchanged in
+content, and the global-route stage and everything after it run again,
+detailed routing at 14 threads (``ROUTE_THREADS``). It had not finished at
+the time of this record; see the README for its state.
 
 Sixth route
 -----------

@@ -17,3 +17,5 @@ third route rebuilt from clean,96,signoff all but function checks,53643,60483,18
 fourth route with grid and slew fixes,96,signoff whole run,53643,60526,181.872 x 139.860,53.0,21.21,0,2.28,0,0,9115.2,signoff_second.rst
 fifth route with flat array synthesis and small delay buffers,96,signoff whole run,54041,60411,181.872 x 139.860,53.0,7.46,0,0.84,0,0,9119.7,closure.rst
 sixth route with port registers near the mean,96,signoff whole run,54030,60644,181.872 x 139.860,53.0,13.83,0,1.49,0,0,9105.0,closure.rst
+ECO on the sixth route with clock split (stopped in detailed routing by DRT-1231),96,eco,54030,,181.872 x 139.860,53.0,13.83,0,6.06,,1831 after two passes,,closure.rst
+seventh route with clock split ahead of global routing (global route; detailed route not finished),96,global route,54030,61688,181.872 x 139.860,53.0,-1.04,-1.04,13.57,0,not run,,closure.rst

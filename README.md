@@ -36,7 +36,7 @@ skew, the fifth route's miss, passes at 44.0 ps.
 | Core clock at SS 0.63 V 100 C | 1.0 ns, setup uncertainty 30 ps | setup slack +11.4 ps in func and mbist, +7.5 ps in capture (SS) | fifth route, `signoff run` | met |
 | Hold at SS and FF | uncertainty 8 ps, 28 ps between clocks | worst hold slack +0.8 ps (FF, every mode), +11.7 ps at SS | fifth route, `signoff run` | met, narrowly |
 | Control clock, TCK, scan shift | 500 MHz, 50 MHz, 100 MHz | every mode met at SS, TT and FF (slack check, 84 items) | fifth route, `signoff run` | met |
-| Clock trees | core and control balanced within 30 ps, clock slew 60 ps | control minus core mean arrival +10.1 ps (SS), +0.6 ps (FF); clock slew 50.9 ps at TT on the fifth route, 76.3 ps at TT on the sixth (37 pins over) | fifth and sixth routes, flow's final report and `signoff run` | open: clock slew on the sixth route |
+| Clock trees | core and control balanced within 30 ps, clock slew 60 ps | control minus core mean arrival +10.1 ps (SS), +0.6 ps (FF); clock slew 50.9 ps at TT on the fifth route, 76.3 ps at TT on the sixth (37 pins over) | fifth and sixth routes, flow's final report and `signoff run` | open: clock slew on the sixth route; fix in the flow, not yet routed to the end |
 | Port skew | at most 50 ps at a 1 ns period | 44.0 ps (sixth route); the fifth route had 52.7 ps at SS | sixth route, `signoff run` | met on the sixth route |
 | Port budgets | ingress 400 ps, returns 450 ps, completions 500 ps, AXI4-Lite 1.0 ns, test pins 40% | constrained, sdc and slack pass | fifth route, `signoff run` | met |
 | Slew, capacitance, fanout | Liberty limits | electrical passes in every mode and corner (worst signal slew 315 ps at SS against 320) | fifth route, `signoff run` | met |
@@ -86,19 +86,28 @@ Changed since the fourth route:
 Open:
 
 - clocks. On the sixth route clock slew at TT is 76.3 ps against 60 ps
-  on 37 clock pins, the worst on a return-slot register of the free list
-  (`signoff/pending`). The sixth route's tree stage brought port skew from
-  52.7 to 44.0 ps by moving 128 registers on port paths up one buffer
-  each (design review R23), and the slew rose in the same route; which
-  moved registers the 37 pins are was not yet traced. Every other check of
-  its whole run passed, with setup +13.8 ps and hold +1.5 ps.
-- The ECO stage (`make eco`, R22) repaired hold with 16 buffers and its
-  detailed router began without the violations of the two earlier
-  attempts, but reported 1,136 at 60% of its first pass and had not ended
-  when these figures were taken, so it is not yet part of the signed-off
-  flow.
-- Hold is +0.8 ps at FF, which leaves no margin for a top that times the
-  block flat. The ECO's hold repair to 6 ps is meant for it.
+  on 37 clock pins (`signoff/pending`). All 37 are on the root net of the
+  first return slot's gated tree, where the tree stage's port pass had
+  moved all 64 registers up one buffer onto a single `BUFx24` (design
+  review R24, `runs/closure.rst`). Every other check of its whole run
+  passed, with setup +13.8 ps and hold +1.5 ps.
+- The fix, a second buffer for the far half of each register clock net
+  over a slew bound, runs as a step ahead of global routing
+  (`flow/split.tcl`) and in the ECO stage. The ECO on the sixth route split
+  the net, but its detailed routing walked the whole die in each pass
+  (about 55 minutes at 8 threads), kept about 2,000 violations through two
+  passes, and stopped with DRT-1231 on two scan-in pins it had not
+  touched, so the ECO stage has not yet ended on this block.
+- The seventh route (flow of commit 49af2de, continuing a clean clone that
+  reproduced the sixth route byte for byte through global routing) split
+  the two return-slot nets ahead of global routing. Its global route read
+  SS setup -1.0 ps and FF hold +13.6 ps on the estimates, with 3,089 hold
+  buffers at the new 16 ps margin (1,821 at 12 ps on the sixth route). Its
+  detailed routing at 14 threads had not ended at the time of this
+  record, so none of its figures are in the table.
+- Hold is +1.5 ps at FF on the sixth route, which leaves little margin
+  for a top that times the block flat; the global-route stage's hold
+  margin is now 16 ps for it.
 - The release run from a clean checkout (`make signoff` with the ECO
   stage, `make handoff`, `signoff run --release`) has not been made.
   `make handoff` built and read back every view of the fifth route (22

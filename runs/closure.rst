@@ -91,8 +91,30 @@ Seventh route
 The seventh route continues that clone with the flow of commit
 49af2de: the stages to the clock tree are the clone's, unchanged in
 content, and the global-route stage and everything after it run again,
-detailed routing at 14 threads (``ROUTE_THREADS``). It had not finished at
-the time of this record; see the README for its state.
+detailed routing at 14 threads (``ROUTE_THREADS``). The split step gave:
+
+.. code-block:: text
+
+   clock net clknet_3_2_0_u_freelist.gated_clock_regs: 11 register clock pins over 40 ps, worst 45.5 ps; 6 of 13 sinks to clock_split_grt_0
+   clock net clknet_0__16553_: 64 over, worst 45.0 ps; 32 of 64 sinks to clock_split_grt_1 (BUFx24)
+   clock net clknet_0__16550_: 64 over, worst 45.2 ps; 32 of 64 sinks to clock_split_grt_2 (BUFx24)
+   clock net clknet_2_1_0_clk_regs: 2 over, worst 40.5 ps; 5 of 10 sinks to clock_split_grt_3
+   global route: overflow 0; after repair SS setup WNS -1.04 ps (TNS -1.04), FF hold WNS +13.57 ps (estimates)
+   hold buffers 3,089 at the 16 ps margin (the sixth route: 1,821 at 12 ps, SS setup +6.75 ps)
+
+Its detailed routing at 14 threads reached 40% of the first pass in
+11 min 27 s with 3,631 violations (the sixth route at 8 threads: 15 min
+26 s, 3,565), too slowly to end before this record, and was stopped.
+
+A trial global route with the layer adjustments raised on the lower
+layers (M2 0.5, M3 0.45, M4 0.3, M5 to M7 0.2, against 0.25 on all) moved
+wire up: demand on M2 fell from 208,069 to 157,405 and on M3 from 237,761
+to 205,302, with M4 to M7 taking the rest. After repair it read SS setup
+-22.09 ps (TNS -29.74 ps) with one endpoint it could not repair
+(``u_cache.read_pop``), and its detailed routing had 2,734 violations at
+30% of the first pass against 3,631 and took about as long (40% in
+10 min 39 s). It was stopped and is not in the flow: it routes a little
+more easily but starts 21 ps further from meeting setup.
 
 Sixth route
 -----------

@@ -18,4 +18,5 @@ fourth route with grid and slew fixes,96,signoff whole run,53643,60526,181.872 x
 fifth route with flat array synthesis and small delay buffers,96,signoff whole run,54041,60411,181.872 x 139.860,53.0,7.46,0,0.84,0,0,9119.7,closure.rst
 sixth route with port registers near the mean,96,signoff whole run,54030,60644,181.872 x 139.860,53.0,13.83,0,1.49,0,0,9105.0,closure.rst
 ECO on the sixth route with clock split (stopped in detailed routing by DRT-1231),96,eco,54030,,181.872 x 139.860,53.0,13.83,0,6.06,,1831 after two passes,,closure.rst
-seventh route with clock split ahead of global routing (global route; detailed route not finished),96,global route,54030,61688,181.872 x 139.860,53.0,-1.04,-1.04,13.57,0,not run,,closure.rst
+seventh route with clock split ahead of global routing (global route; detailed route stopped at 40% of its first pass),96,global route,54030,61688,181.872 x 139.860,53.0,-1.04,-1.04,13.57,0,not run,,closure.rst
+trial with raised M2 and M3 layer adjustment (global route; not in the flow),96,global route,54030,61626,181.872 x 139.860,53.0,-22.09,-29.74,13.54,0,not run,,closure.rst

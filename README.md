@@ -103,8 +103,11 @@ Open:
   the two return-slot nets ahead of global routing. Its global route read
   SS setup -1.0 ps and FF hold +13.6 ps on the estimates, with 3,089 hold
   buffers at the new 16 ps margin (1,821 at 12 ps on the sixth route). Its
-  detailed routing at 14 threads had not ended at the time of this
-  record, so none of its figures are in the table.
+  detailed routing at 14 threads was stopped at 40% of its first pass,
+  since it could not end before this record, so none of its figures are
+  in the table. A trial with more global-route adjustment on M2 and M3
+  routed a little more easily but read 21 ps worse setup, and is not in
+  the flow.
 - Hold is +1.5 ps at FF on the sixth route, which leaves little margin
   for a top that times the block flat; the global-route stage's hold
   margin is now 16 ps for it.

@@ -163,11 +163,13 @@ three side by side (commit 2f02f36), the whole set took 1,595 s at 4 threads, wi
 detailed route running beside it.
 
 Other targets: `make synth`, `make floorplan`, `make ir`, `make place`,
-`make scan`, `make cts`, `make global_route`, `make route` (detailed
-routing and fill, `6_3_route`), `make eco` (the ECO stage on the routed
-database, which makes `6_final`: register clock nets over 50 ps at SS
-split, then electrical, setup and hold repair, with only the changed nets
-routed again), `make final`, `make gds`, `make layout-picture`, `make unit-picture`, and
+`make scan`, `make cts`, `make global_route` (register clock nets over
+40 ps at SS on placement estimates split, then global routing and repair),
+`make route` (detailed routing and fill, `6_3_route`; `ROUTE_THREADS`
+sets its thread count), `make eco` (the ECO stage on the routed database,
+which makes `6_final`: register clock nets still over 57 ps at SS split,
+then electrical, setup and hold repair to zero slack, with only the
+changed nets routed again, or a copy when nothing changes), `make final`, `make gds`, `make layout-picture`, `make unit-picture`, and
 the own checks `make check-registers check-scan scan-sim mbist-sim
 xcheck-sim slvt-share idle-power mbist-power` (each with a `-fails` twin
 that must reject its bad input), with `make clock-tree-power` for the idle

@@ -120,8 +120,9 @@ $(STAMP_DIR)/6_route: flow/detail_route.tcl flow/kit.tcl constraints/flow.sdc co
 	@$(call stamp,ROUTE_THREADS=$(ROUTE_THREADS))
 
 # Detailed routing has its own thread count, since it is most of the run and scales with threads;
-# the result depends on the count, so a run that is to repeat another gives the same one.
-ROUTE_THREADS ?= $(THREADS)
+# the result depends on the count, so a run that is to repeat another gives the same one. The
+# default of 14 leaves one core of the project's 15-core machines to the rest.
+ROUTE_THREADS ?= 14
 $(STAGE_DIR)/6_3_route.odb $(STAGE_DIR)/6_3_route.v $(STAGE_DIR)/6_3_route.def &: $(STAMP_DIR)/6_route
 	$(OPENROAD) -threads $(ROUTE_THREADS) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/6_2_detail_route.log
 

@@ -28,7 +28,7 @@ by the flow of commit 6a47c90 at 8 threads, and its whole `signoff run
 0d1701d, same build conditions, `runs/closure.rst`), whose whole run is
 the one now in `runs/signoff.csv`. The design is not signed off: the sixth
 route's verdict was FAIL on one check, clocks, whose clock slew at TT is
-76.3 ps against 60 ps on 37 pins (listed in `signoff/pending`). Its port
+76.3 ps against 60 ps on 37 pins (see Status). Its port
 skew, the fifth route's miss, passes at 44.0 ps.
 
 | Target (requirements) | Limit | Measured | Run | State |
@@ -86,7 +86,9 @@ Changed since the fourth route:
 Open:
 
 - clocks. On the sixth route clock slew at TT is 76.3 ps against 60 ps
-  on 37 clock pins (`signoff/pending`). All 37 are on the root net of the
+  on 37 clock pins. Its row has left `signoff/pending` ahead of the
+  eighth route, which carries the fix, so a sign-off run that still finds
+  the miss fails rather than stands open. All 37 are on the root net of the
   first return slot's gated tree, where the tree stage's port pass had
   moved all 64 registers up one buffer onto a single `BUFx24` (design
   review R24, `runs/closure.rst`). Every other check of its whole run
@@ -165,7 +167,7 @@ detailed route running beside it.
 Other targets: `make synth`, `make floorplan`, `make ir`, `make place`,
 `make scan`, `make cts`, `make global_route` (register clock nets over
 40 ps at SS on placement estimates split, then global routing and repair),
-`make route` (detailed routing and fill, `6_3_route`; `ROUTE_THREADS`
+`make route` (detailed routing and fill, `6_3_route`; `ROUTE_THREADS`, 14 by default,
 sets its thread count), `make eco` (the ECO stage on the routed database,
 which makes `6_final`: register clock nets still over 57 ps at SS split,
 then electrical, setup and hold repair to zero slack, with only the

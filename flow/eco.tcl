@@ -115,8 +115,11 @@ set reroute [lsort -unique $reroute]
 
 if {![llength $reroute]} {
     puts "eco: nothing to repair, 6_3_route is copied through"
+    # file copy keeps the source's date, which lies before the stage stamp's, so each later make
+    # ran the stage again and rewrote 6_final while other targets read it: the copies get the time now
     foreach suffix {odb def v} {
         file copy -force $stage_dir/6_3_route.$suffix $stage_dir/6_final.$suffix
+        file mtime $stage_dir/6_final.$suffix [clock seconds]
     }
     exit
 }

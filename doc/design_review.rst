@@ -237,7 +237,10 @@ and the test or run that covers it.
      - ``make eco`` on the fifth route, whose detailed routing had not
        ended at the time of the record, and on the sixth, whose detailed
        routing walked the whole die in each pass and stopped with DRT-1231
-       after 2 h 10 min (``runs/closure.rst``); not yet covered
+       after 2 h 10 min; on the eighth it had nothing to change and copied
+       the routed database through, and that copy's date made each later
+       make run the stage again until commit 81ec68f
+       (``runs/closure.rst``). The incremental routing is not yet covered
    * - R23
      - Port skew was 52.7 ps at SS against 50 ps on the free list's
        ``ret_`` registers. The tree stage bounded each clock gate's mean
@@ -262,6 +265,6 @@ and the test or run that covers it.
        buffer for the far half of their sinks, in a step ahead of global
        routing (40 ps at SS on placement estimates) and in the ECO stage
        (57 ps at SS on extracted parasitics)
-     - the split step on the seventh route's tree (the two return-slot
-       nets split); sign-off clocks on a route that carries it, not yet
-       run (``runs/closure.rst``)
+     - sign-off clocks on the eighth route, which carries the split:
+       clock slew 29.8 ps at TT, 0 of 8,589 pins over
+       (``runs/closure.rst``)

@@ -204,16 +204,16 @@ run east to west at the same width and pitch.
        rows at y = 22.090, 72.090 and 122.090 um, VDD at the south-west
        bump, six a rail
    * - Current at 1.25 times full load
-     - About 144 mA a rail, 24 mA a bump (from 80.46 mW at 0.7 V)
+     - About 144 mA a rail, 24 mA a bump (from 80.48 mW at 0.7 V)
 
 The block's static drop is held to 3% of each rail at 1.25 times its larger
 power (full load), measured from its bump pads to its cells. That is the
 block's share of the chip's static drop budget. The drop of the package,
 bumps and any chip-level grid above the pads adds to it, so the chip must
 allot the block this 3% and budget its own levels separately. In the
-fifth route the full-load workload draws 80.46 mW at TT and the MBIST
-march 72.25 mW. At 80.46 mW the block's own drop is 1.90% on VDD (13.3 mV)
-and 1.83% on VSS, about 2.37% when scaled to 1.25 times.
+eighth route, the signed-off one, the full-load workload draws 80.48 mW at
+TT and the MBIST march 72.26 mW. At 80.48 mW the block's own drop is 1.90%
+on VDD (13.3 mV) and 1.83% on VSS, about 2.38% when scaled to 1.25 times.
 
 The kit gives the memories a typical timing view only. Every path through a
 memory is timed on that view at both corners with a derate of 10%, so the

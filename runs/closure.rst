@@ -1,14 +1,149 @@
-Clock slew, ECO and the seventh route; sixth and fifth routes and sign-off
-=========================================================================
+Eighth route and sign-off; clock slew, ECO, seventh, sixth and fifth routes
+==========================================================================
 
-The sixth route is the flow of commit 0d1701d, run from an empty build
-folder at 8 threads with the committed files. It differs from the fifth
-route (commit 6a47c90) only in the clock tree stage, which now brings the
-registers on port paths near the core mean (design review R23, section
-Port skew below). The sections from Limits to ECO stage describe the fifth
-route, and the sixth route's figures are in Results. Its one miss, clock
-slew at TT, is traced in the next section, with the ECO that was tried on
-it and the flow change that followed (design review R24).
+The eighth route is the first one signed off: its whole ``signoff run``
+ended in SIGNOFF PASS (section Eighth route). It carries the clock split
+that the sixth route's one miss, clock slew at TT, led to (section Clock
+slew on the sixth route, design review R24). The sixth route is the flow
+of commit 0d1701d, run from an empty build folder at 8 threads with the
+committed files. It differs from the fifth route (commit 6a47c90) only in
+the clock tree stage, which brings the registers on port paths near the
+core mean (design review R23, section Port skew below). The sections from
+Limits to ECO stage describe the fifth route, and the fifth and sixth
+routes' figures are in Results.
+
+Eighth route
+------------
+
+The eighth route is the seventh route's flow (the flow files of commit
+49af2de; the commits since then change documents, the pending list and
+the Makefile's default thread count for detailed routing) run to the end:
+a new checkout of commit 856e6ee with an empty build folder and an empty
+``HOME``, ``make THREADS=8 ROUTE_THREADS=14 route``, then, at commit
+e286c7b, whose flow files are the same, ``make eco``, ``make final gds``
+and ``signoff run signoff/kurrajong_rss.toml -j 8 --record``. Through
+global routing its files are the seventh route's: the same four clock
+nets split, 3,089 hold buffers, SS setup -1.04 ps and FF hold +13.57 ps on
+the estimates. A second clone, of commit e286c7b with an empty build
+folder, gave ``1_synth.v``, ``3_place.odb``, ``4_scan.odb``, ``5_cts.odb``
+and ``6_1_global_route.odb`` byte for byte (``sha256sum``, ``cmp``).
+
+Stage times on this machine, from the files' times: synthesis 2 min,
+floorplan 1 min, global placement 10 min, placement, scan and the tree 15
+min, split and global routing 21 min, detailed routing 1 h 34 min (1 h
+31 min in the router, 11 h 30 min of CPU, peak 24.7 GB), with the second
+clone's first stages running beside it for about 50 minutes. The router's
+passes left 17,181, 2,308, 1,349, 30 and 0 violations; wire 372,949 um.
+On the previous machine the sixth route's detailed routing took 3 h 59 min
+at 8 threads.
+
+The ECO stage found nothing to do and copied the routed database through
+(141 s):
+
+.. code-block:: text
+
+   eco slack before repair
+   ss  setup WNS    12.60 ps  TNS       0.00 ps  hold WNS    15.20 ps
+   ff  setup WNS   219.05 ps  TNS       0.00 ps  hold WNS     3.46 ps
+   clock split: 0 clock nets split
+   eco: 0 cells added, 0 resized, 0 removed
+   eco: nothing to repair, 6_3_route is copied through
+
+The flow's final report (``make final``): func SS setup +12.60 ps, FF
+hold +4.33 ps; shift FF hold +2.26 ps on ``scan_en`` in the flow's own
+shift view (design review R21), +4.33 ps without it; core mean arrival
+437.2 ps at SS, control 448.0 ps (+10.8 ps).
+
+``signoff run signoff/kurrajong_rss.toml -j 8 --record`` (figures in
+``runs/signoff.csv``), checks ending at 1,860 s:
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed
+   PASS  clocks       44 of 44 items passed
+           slew/func/TT: 29.773 ps (at most 60), u_ring_writer.read_hash[26]$_DFF_P_/CLK; 0 of 8589 pins over
+           port_skew/func/SS/core_clk: 0.045041 ns (at most 0.05), u_freelist.return_slot[1][29]$_DFF_P_/CLK
+   PASS  electrical   25 of 25 items passed   (worst signal slew 0.3151 ns at SS, at most 0.32)
+   PASS  ir           2 of 2 items passed     (VDD 1.90%, VSS 1.83%, at most 2.4%)
+   PASS  drc          3 of 3 items passed     (the deck ran on 57 of the die's 285 windows)
+   SIGNOFF PASS kurrajong_rss: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Clock slew at TT fell from 76.3 ps to 29.8 ps; the worst pin is no longer
+on a return slot. Port skew at SS rose from 44.0 to 45.0 ps against 50 ps,
+on a register of the second return slot.
+
+Own checks on the eighth route's routed netlist (``6_final.v``), each
+passed, and each ``-fails`` twin rejected its bad input: register names
+(9,292 flops, 8,661 by name, 631 by alias, 0 unmatched), scan trace (16
+chains of 567 to 568, spread 0.18%) and shift (16 passed), MBIST with a
+stuck bit in each macro (12 passed), four-state outputs (11 passed), SLVT
+share 0.10%, idle power 11.1% (1.250 / 11.278 mW), MBIST power 72.26 mW
+against 80.48 mW at full load. ``make clock-tree-power``: 2,041 tree
+cells, 0.786 mW, of it ungated 0.731 mW.
+
+One fault of the flow showed in this run. When the ECO stage had nothing
+to change it copied ``6_3_route`` to ``6_final`` with Tcl's ``file copy``,
+which keeps the source's date, so ``6_final`` lay before the stage's
+stamp and each later make ran the ECO stage again. The makes after ``make
+eco`` (final and GDS, the own checks, the two pictures, the clock-tree and
+MBIST power) ran it six more times, each copying the same content over
+``6_final``, four of them while the sign-off run was reading it. The
+sign-off run's slack equals the flow's final report to the hundredth of
+a picosecond. Commit 81ec68f sets the copies' date to the time of the
+copy; with it, a second ``make eco`` on this build does nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth route
+     - Eighth route
+   * - Placed cells
+     - 60,644
+     - 62,012
+   * - Standard-cell area
+     - 9,105.0 um2
+     - 9,245.4 um2
+   * - Wire
+     - 371,404 um
+     - 372,949 um
+   * - Setup slack, SS (sign-off)
+     - +13.8 ps
+     - +12.6 ps
+   * - Hold slack, FF (sign-off)
+     - +1.5 ps
+     - +3.5 ps (shift and capture), +4.3 ps (func and mbist)
+   * - Port skew, SS (at most 50 ps)
+     - 44.0 ps
+     - 45.0 ps
+   * - Clock slew, TT (at most 60 ps)
+     - 76.3 ps
+     - 29.8 ps
+   * - Static drop, worst rail (at most 2.4%)
+     - 1.90%
+     - 1.90%
+   * - Workload power
+     - 80.42 mW
+     - 80.48 mW
+   * - Idle against full-load cell power
+     - 11.0%
+     - 11.1%
+
+Release run
+~~~~~~~~~~~
+
+A clone of commit e286c7b with an empty build folder ran ``make
+global_route`` beside the eighth route's detailed routing, and ``make
+signoff`` once that routing had ended. Its files through global routing
+equal the eighth route's (section Eighth route). Its detailed routing was
+killed by the kernel for lack of memory (exit 137) at 90% of its first
+pass, with the eighth route's sign-off run and own checks running beside
+it on the 47 GB machine; the release bars that the same script ran next
+read a build without a routed database and failed (SIGNOFF FAIL, 5 passed),
+which says nothing about the design. ``make signoff`` was started again in
+the same clone, from detailed routing on, with nothing else routing
+beside it, and the clone was moved to commit 81ec68f (the ECO copy's date
+only) before its ECO stage ran.
 
 Clock slew on the sixth route
 -----------------------------

@@ -11,61 +11,59 @@ block is flat (`kurrajong_rss`), in ASAP7 at 1.0 GHz, with eleven SRAM macros,
 
 ![units, memories and pin groups](runs/kurrajong_rss_units.png)
 
-Fifth route (flow of commit 6a47c90, `make unit-picture` on the routed
-database): registers coloured by unit, other cells grey, the
-eleven memories dark, and the pin groups on their edges. Descriptors enter
-on the west edge and completions leave on the east, returns come in on the
-south between the free-list pairs, and the AXI4-Lite, TAP, scan and clock
-pins sit on the north. The routed layout of the same route, without the
-M8 and M9 grid, is in `runs/kurrajong_rss_layout.png` (`make
-layout-picture`).
+Eighth route (`make unit-picture` on the signed-off routed database):
+registers coloured by unit, other cells grey, the eleven memories dark,
+and the pin groups on their edges. Descriptors enter on the west edge and
+completions leave on the east, returns come in on the south between the
+free-list pairs, and the AXI4-Lite, TAP, scan and clock pins sit on the
+north. The routed layout of the same route, without the M8 and M9 grid, is
+in `runs/kurrajong_rss_layout.png` (`make layout-picture`).
 
 ## Targets and results
 
-Routed figures are from the fifth route, built from an empty build folder
-by the flow of commit 6a47c90 at 8 threads, and its whole `signoff run
---record`, except where a row names the sixth route (flow of commit
-0d1701d, same build conditions, `runs/closure.rst`), whose whole run is
-the one now in `runs/signoff.csv`. The design is not signed off: the sixth
-route's verdict was FAIL on one check, clocks, whose clock slew at TT is
-76.3 ps against 60 ps on 37 pins (see Status). Its port
-skew, the fifth route's miss, passes at 44.0 ps.
+Routed figures are from the eighth route: a new checkout of commit
+856e6ee built from an empty build folder with an empty `HOME`, at 8
+threads and detailed routing at 14, then taken through the ECO stage, the
+final reports, the GDS and a whole `signoff run -j 8 --record` at commit
+e286c7b, whose flow files are the same (`runs/closure.rst`, section
+Eighth route; figures in `runs/signoff.csv`). Its verdict is SIGNOFF PASS
+(28 checks passed; frozen, antenna, rebuilt, levels, faults and record
+not applicable), and `signoff/pending` is empty. Bench figures are from
+the same run.
 
 | Target (requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.0 ns, setup uncertainty 30 ps | setup slack +11.4 ps in func and mbist, +7.5 ps in capture (SS) | fifth route, `signoff run` | met |
-| Hold at SS and FF | uncertainty 8 ps, 28 ps between clocks | worst hold slack +0.8 ps (FF, every mode), +11.7 ps at SS | fifth route, `signoff run` | met, narrowly |
-| Control clock, TCK, scan shift | 500 MHz, 50 MHz, 100 MHz | every mode met at SS, TT and FF (slack check, 84 items) | fifth route, `signoff run` | met |
-| Clock trees | core and control balanced within 30 ps, clock slew 60 ps | control minus core mean arrival +10.1 ps (SS), +0.6 ps (FF); clock slew 50.9 ps at TT on the fifth route, 76.3 ps at TT on the sixth (37 pins over) | fifth and sixth routes, flow's final report and `signoff run` | open: clock slew on the sixth route; fix in the flow, not yet routed to the end |
-| Port skew | at most 50 ps at a 1 ns period | 44.0 ps (sixth route); the fifth route had 52.7 ps at SS | sixth route, `signoff run` | met on the sixth route |
-| Port budgets | ingress 400 ps, returns 450 ps, completions 500 ps, AXI4-Lite 1.0 ns, test pins 40% | constrained, sdc and slack pass | fifth route, `signoff run` | met |
-| Slew, capacitance, fanout | Liberty limits | electrical passes in every mode and corner (worst signal slew 315 ps at SS against 320) | fifth route, `signoff run` | met |
-| Static IR per rail | 2.4% at the workload's power, 3% at 1.25 times | VDD 1.90% (13.3 mV), VSS 1.83% at 80.46 mW (TT, full load); about 2.37% at 1.25 times, scaled | fifth route, `signoff run` | met; memory power is an estimate |
-| Power workload | the larger of full load and MBIST | full load 80.46 mW; MBIST march 72.25 mW (TT, routed netlist) | fifth route, `signoff run` and `make mbist-power` | full load is the sign-off workload |
-| Idle power | at most 15% of full-load cell power | 11.0% (1.240 of 11.257 mW), typical corner, routed parasitics | fifth route, `make idle-power` | met |
-| SLVT share | at most 32% of cells | 0.27% | fifth route, `make slvt-share` | met |
-| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass; the deck ran on 57 of the die's 285 windows | fifth route, `signoff run` | met on the windows read |
+| Core clock at SS 0.63 V 100 C | 1.0 ns, setup uncertainty 30 ps | setup slack +12.6 ps in every mode (SS) | eighth route, `signoff run` | met |
+| Hold at SS and FF | uncertainty 8 ps, 28 ps between clocks | worst hold slack +3.5 ps (FF, shift and capture), +4.3 ps (FF, func and mbist), +15.2 ps at SS | eighth route, `signoff run` | met |
+| Control clock, TCK, scan shift | 500 MHz, 50 MHz, 100 MHz | every mode met at SS, TT and FF (slack check, 84 items) | eighth route, `signoff run` | met |
+| Clock trees | core and control balanced within 30 ps, clock slew 60 ps | control minus core mean arrival +10.7 ps (SS), +0.9 ps (FF); clock slew 29.8 ps at TT (76.3 ps on the sixth route) | eighth route, `signoff run` | met |
+| Port skew | at most 50 ps at a 1 ns period | 45.0 ps at SS, 31.2 ps at TT, 24.2 ps at FF | eighth route, `signoff run` | met |
+| Port budgets | ingress 400 ps, returns 450 ps, completions 500 ps, AXI4-Lite 1.0 ns, test pins 40% | constrained, sdc and slack pass | eighth route, `signoff run` | met |
+| Slew, capacitance, fanout | Liberty limits | electrical passes in every mode and corner (worst signal slew 315 ps at SS against 320) | eighth route, `signoff run` | met, narrowly on slew |
+| Static IR per rail | 2.4% at the workload's power, 3% at 1.25 times | VDD 1.90% (13.3 mV), VSS 1.83% at 80.48 mW (TT, full load); about 2.38% at 1.25 times, scaled | eighth route, `signoff run` | met; memory power is an estimate |
+| Power workload | the larger of full load and MBIST | full load 80.48 mW; MBIST march 72.26 mW (TT, routed netlist) | eighth route, `signoff run` and `make mbist-power` | full load is the sign-off workload |
+| Idle power | at most 15% of full-load cell power | 11.1% (1.250 of 11.278 mW), typical corner, routed parasitics | eighth route, `make idle-power` | met |
+| SLVT share | at most 32% of cells | 0.10% | eighth route, `make slvt-share` | met |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass; the deck ran on 57 of the die's 285 windows | eighth route, `signoff run` | met on the windows read |
 | IPv4 throughput | 1,000 cycles a thousand descriptors | 1,000 | bench run test=workload | met |
 | IPv6 throughput | 288 / width cycles each | 3,000 at width 96 | bench run test=workload | met |
 | Latency, accept to `cpl_valid` | at most 12 cycles | IPv4 8, IPv6 10, asserted on every uncontended descriptor | bench, all runs | met |
-| Scan | 16 chains within 1%, lockups between clocks | 567 to 568 flops (0.18%), one `DLLx1`; chains traced and shifted in the routed netlist, 16 passed | fifth route, `make check-scan scan-sim` (`runs/handoff/scan_shift.log`) | met |
-| MBIST | march on all eleven macros through the TAP, failing macro and address reported | clean run passes; a stuck bit in each macro in turn is reported with macro, address and bit (12 passed) | fifth route, `make mbist-sim` (`runs/handoff/mbist_netlist_sim.log`) | met |
-| Four-state outputs | no control output unknown after reset | 11 passed | fifth route, `make xcheck-sim` | met |
-| Outline | about 1.3:1 at 53% starting utilization | die 186.192 x 144.180 um, core 181.872 x 139.860 um, 53.0%; die area goal 26,845 um2 | fifth route floorplan, `signoff run` goals | met; frozen |
-| Size | about 50,000 placed cells | 60,411 placed (48,882 logic cells, 54,041 synthesized) | fifth route, `signoff run` | met |
-| Function | bench, mutants, coverage | 12 runs pass on RTL and both netlists; mutants 30 of 30 and 20 of 20; lines 98.9%, branches 95.7% | fifth route, `signoff run` | met |
-| Equivalence | routed netlist against synthesis and RTL | equiv and rtl pass (rtl: 102 of 27,952 compare points rest on random simulation) | fifth route, `signoff run` | met |
+| Scan | 16 chains within 1%, lockups between clocks | 567 to 568 flops (0.18%), one `DLLx1`; chains traced and shifted in the routed netlist, 16 passed | eighth route, `make check-scan scan-sim` | met |
+| MBIST | march on all eleven macros through the TAP, failing macro and address reported | clean run passes; a stuck bit in each macro in turn is reported with macro, address and bit (12 passed) | eighth route, `make mbist-sim` | met |
+| Four-state outputs | no control output unknown after reset | 11 passed | eighth route, `make xcheck-sim` | met |
+| Outline | about 1.3:1 at 53% starting utilization | die 186.192 x 144.180 um, core 181.872 x 139.860 um, 53.0%; die area goal 26,845 um2 | eighth route, `signoff run` goals | met; frozen |
+| Size | about 50,000 placed cells | 62,012 placed (48,882 logic cells, 54,030 synthesized) | eighth route, `signoff run` | met |
+| Function | bench, mutants, coverage | 12 runs pass on RTL and both netlists; mutants 30 of 30 and 20 of 20 (control); lines 98.9%, branches 95.7% | eighth route, `signoff run` | met |
+| Equivalence | routed netlist against synthesis and RTL | equiv and rtl pass (rtl: 102 of 27,952 compare points rest on random simulation; both with `scan_en` and `test_mode` at 0) | eighth route, `signoff run` | met |
 
 Flat timing across a hierarchy does not apply, because the block is flat.
 
 ## Status
 
-The design is not signed off. Closed on the fifth route: every sign-off
-check but clocks (port skew; on the sixth route port skew passes and clock
-slew fails), among them rtl and sdc, which the fourth route had open,
-and the own checks (register names, scan trace and shift, MBIST with
-injected faults, four-state outputs, SLVT share, idle power, MBIST power),
-each of which rejects its bad input (the `-fails` targets).
+Closed: the eighth route is signed off (SIGNOFF PASS), and the own checks
+on its routed netlist pass (register names, scan trace and shift, MBIST
+with injected faults, four-state outputs, SLVT share, idle power, MBIST
+power), each of which rejects its bad input (the `-fails` targets).
 
 Changed since the fourth route:
 
@@ -82,41 +80,27 @@ Changed since the fourth route:
 - The clock tree's ungated delay chains are small buffers rather than the
   root buffer (R20), which took idle power from 14.8% to 11.0%. The flow's
   shift report gives the `scan_en` hold paths apart (R21).
+- The tree stage brings port registers near the core mean (R23), which
+  closed port skew, and each register clock net over a slew bound gets a
+  second buffer for its far half, ahead of global routing and in the ECO
+  stage (R24), which closed clock slew (76.3 to 29.8 ps).
 
 Open:
 
-- clocks. On the sixth route clock slew at TT is 76.3 ps against 60 ps
-  on 37 clock pins. Its row has left `signoff/pending` ahead of the
-  eighth route, which carries the fix, so a sign-off run that still finds
-  the miss fails rather than stands open. All 37 are on the root net of the
-  first return slot's gated tree, where the tree stage's port pass had
-  moved all 64 registers up one buffer onto a single `BUFx24` (design
-  review R24, `runs/closure.rst`). Every other check of its whole run
-  passed, with setup +13.8 ps and hold +1.5 ps.
-- The fix, a second buffer for the far half of each register clock net
-  over a slew bound, runs as a step ahead of global routing
-  (`flow/split.tcl`) and in the ECO stage. The ECO on the sixth route split
-  the net, but its detailed routing walked the whole die in each pass
-  (about 55 minutes at 8 threads), kept about 2,000 violations through two
-  passes, and stopped with DRT-1231 on two scan-in pins it had not
-  touched, so the ECO stage has not yet ended on this block.
-- The seventh route (flow of commit 49af2de, continuing a clean clone that
-  reproduced the sixth route byte for byte through global routing) split
-  the two return-slot nets ahead of global routing. Its global route read
-  SS setup -1.0 ps and FF hold +13.6 ps on the estimates, with 3,089 hold
-  buffers at the new 16 ps margin (1,821 at 12 ps on the sixth route). Its
-  detailed routing at 14 threads was stopped at 40% of its first pass,
-  since it could not end before this record, so none of its figures are
-  in the table. A trial with more global-route adjustment on M2 and M3
-  routed a little more easily but read 21 ps worse setup, and is not in
-  the flow.
-- Hold is +1.5 ps at FF on the sixth route, which leaves little margin
-  for a top that times the block flat; the global-route stage's hold
-  margin is now 16 ps for it.
-- The release run from a clean checkout (`make signoff` with the ECO
-  stage, `make handoff`, `signoff run --release`) has not been made.
-  `make handoff` built and read back every view of the fifth route (22
-  passed, `runs/handoff/summary.txt`).
+- Release 1.0 is not yet recorded. The first release run from a clean
+  clone stopped when its detailed routing was killed for lack of memory,
+  with the eighth route's sign-off run beside it (`runs/closure.rst`,
+  section Release run).
+- The ECO stage has ended only by copying through, on the eighth route,
+  where it had nothing to change. Its incremental detailed routing has not
+  yet ended on this block: on the sixth route it walked the whole die in
+  each pass (about 55 minutes at 8 threads on the previous machine), kept
+  about 2,000 violations through two passes and stopped with DRT-1231 on
+  two scan-in pins it had not touched (design review R22).
+- Hold at FF is +3.5 ps, and setup at SS +12.6 ps, which leaves little
+  margin for a top that times the block flat.
+- The worst signal slew at SS is 315 ps against 320 ps, on a delay cell of
+  the clock tree's ungated chain.
 
 ## RTL freeze
 
@@ -138,9 +122,11 @@ review or a failing test.
   sign-off leaves out, and 0.9 ps more hold at FF on a scan hop whose
   capture clock passes a test clock gate; func times that hop alike in
   both.
-- Late fixes still go into the flow and the design is routed again, which
-  took about 2.5 hours at 8 threads before and longer on the current
-  machine.
+- A late fix that changes cells still goes through the flow and the
+  design is routed again, since the ECO stage's incremental routing has not
+  yet ended on this block (Status). From an empty build folder to the GDS
+  took 2 h 33 min on the eighth route, 1 h 34 min of it in detailed
+  routing at 14 threads.
 - Memory power and timing rest on typical-only macro views and on the
   specification's memory power, so the power, drop and memory path figures
   are estimates.
@@ -181,10 +167,11 @@ the views for chip integration from the final database and reads each one
 back (Kurrajong-RSS integration notes, section Hand-off views).
 `scripts/path_excerpts` writes the worst setup and hold path of each mode
 from the final reports to `runs/paths/`. The build goes to `build/`, and a
-stage is rebuilt when the content of its inputs changes. The full flow took
-about 2.5 hours at 8 threads and 24 GB on the machine of the fourth route,
-most of it in detailed routing, and detailed routing alone took over three
-hours on the machine of the fifth.
+stage is rebuilt when the content of its inputs changes. The full flow to
+the GDS took 2 h 33 min on the eighth route (8 threads, detailed routing
+at 14 threads with a peak of 24.7 GB), and a whole `signoff run -j 8`
+about 31 minutes more. On earlier machines detailed routing alone took
+three to four hours at 8 threads.
 
 Tools needed, all as installed on the project's machines: `signoff` (the
 project's sign-off command), Yosys with `read_slang`, OpenROAD, Verilator,

@@ -1,5 +1,5 @@
-Eighth route and sign-off; clock slew, ECO, seventh, sixth and fifth routes
-==========================================================================
+Sign-off of the eighth route, with the clock slew, ECO and earlier routes
+=========================================================================
 
 The eighth route is the first one signed off: its whole ``signoff run``
 ended in SIGNOFF PASS (section Eighth route). It carries the clock split
@@ -16,12 +16,13 @@ Eighth route
 ------------
 
 The eighth route is the seventh route's flow (the flow files of commit
-49af2de; the commits since then change documents, the pending list and
-the Makefile's default thread count for detailed routing) run to the end:
-a new checkout of commit 856e6ee with an empty build folder and an empty
-``HOME``, ``make THREADS=8 ROUTE_THREADS=14 route``, then, at commit
-e286c7b, whose flow files are the same, ``make eco``, ``make final gds``
-and ``signoff run signoff/kurrajong_rss.toml -j 8 --record``. Through
+49af2de, since the later commits change only documents, the pending list
+and the Makefile's default thread count for detailed routing) run to the end.
+It began with ``make THREADS=8 ROUTE_THREADS=14 route`` in a new
+checkout of commit 856e6ee, with an empty build folder and an empty
+``HOME``. At commit e286c7b, whose flow files are the same, ``make eco``,
+``make final gds`` and ``signoff run signoff/kurrajong_rss.toml -j 8
+--record`` followed. Through
 global routing its files are the seventh route's: the same four clock
 nets split, 3,089 hold buffers, SS setup -1.04 ps and FF hold +13.57 ps on
 the estimates. A second clone, of commit e286c7b with an empty build
@@ -33,7 +34,8 @@ floorplan 1 min, global placement 10 min, placement, scan and the tree 15
 min, split and global routing 21 min, detailed routing 1 h 34 min (1 h
 31 min in the router, 11 h 30 min of CPU, peak 24.7 GB), with the second
 clone's first stages running beside it for about 50 minutes. The router's
-passes left 17,181, 2,308, 1,349, 30 and 0 violations; wire 372,949 um.
+passes left 17,181, 2,308, 1,349, 30 and 0 violations, with 372,949 um of
+wire.
 On the previous machine the sixth route's detailed routing took 3 h 59 min
 at 8 threads.
 
@@ -49,10 +51,10 @@ The ECO stage found nothing to do and copied the routed database through
    eco: 0 cells added, 0 resized, 0 removed
    eco: nothing to repair, 6_3_route is copied through
 
-The flow's final report (``make final``): func SS setup +12.60 ps, FF
-hold +4.33 ps; shift FF hold +2.26 ps on ``scan_en`` in the flow's own
-shift view (design review R21), +4.33 ps without it; core mean arrival
-437.2 ps at SS, control 448.0 ps (+10.8 ps).
+The flow's final report (``make final``): func SS setup +12.60 ps and FF
+hold +4.33 ps. In the flow's own shift view (design review R21), FF hold
+is +2.26 ps on ``scan_en`` and +4.33 ps without it. The core mean
+arrival is 437.2 ps at SS and the control mean 448.0 ps (+10.8 ps).
 
 ``signoff run signoff/kurrajong_rss.toml -j 8 --record`` (figures in
 ``runs/signoff.csv``), checks ending at 1,860 s:
@@ -68,8 +70,8 @@ shift view (design review R21), +4.33 ps without it; core mean arrival
    PASS  drc          3 of 3 items passed     (the deck ran on 57 of the die's 285 windows)
    SIGNOFF PASS kurrajong_rss: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Clock slew at TT fell from 76.3 ps to 29.8 ps; the worst pin is no longer
-on a return slot. Port skew at SS rose from 44.0 to 45.0 ps against 50 ps,
+Clock slew at TT fell from 76.3 ps to 29.8 ps, and the worst pin is no
+longer on a return slot. Port skew at SS rose from 44.0 to 45.0 ps against 50 ps,
 on a register of the second return slot.
 
 Own checks on the eighth route's routed netlist (``6_final.v``), each
@@ -90,7 +92,7 @@ MBIST power) ran it six more times, each copying the same content over
 ``6_final``, four of them while the sign-off run was reading it. The
 sign-off run's slack equals the flow's final report to the hundredth of
 a picosecond. Commit 81ec68f sets the copies' date to the time of the
-copy; with it, a second ``make eco`` on this build does nothing.
+copy, and with it a second ``make eco`` on this build does nothing.
 
 .. list-table::
    :header-rows: 1

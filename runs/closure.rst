@@ -134,18 +134,43 @@ copy, and with it a second ``make eco`` on this build does nothing.
 Release run
 ~~~~~~~~~~~
 
-A clone of commit e286c7b with an empty build folder ran ``make
-global_route`` beside the eighth route's detailed routing, and ``make
-signoff`` once that routing had ended. Its files through global routing
-equal the eighth route's (section Eighth route). Its detailed routing was
-killed by the kernel for lack of memory (exit 137) at 90% of its first
-pass, with the eighth route's sign-off run and own checks running beside
-it on the 47 GB machine; the release bars that the same script ran next
-read a build without a routed database and failed (SIGNOFF FAIL, 5 passed),
-which says nothing about the design. ``make signoff`` was started again in
-the same clone, from detailed routing on, with nothing else routing
-beside it, and the clone was moved to commit 81ec68f (the ECO copy's date
-only) before its ECO stage ran.
+Release 1.0 is commit 81ec68f. A clone of commit e286c7b with an empty
+build folder and an empty ``HOME`` ran ``make global_route`` and then
+``make signoff``, and was moved to commit 81ec68f, which changes only the
+ECO stage's copy date, while its detailed routing ran and before its ECO
+stage. ``make handoff`` and ``signoff run signoff/kurrajong_rss.toml
+--release --out build/signoff/release`` followed in the same clone.
+
+.. code-block:: text
+
+   make signoff:   SIGNOFF PASS kurrajong_rss: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+                   own checks: scan trace 0 failed, shift 16 passed, MBIST 12 passed, four-state 11 passed,
+                   SLVT 0.10%, idle 11.1%, MBIST 72.26 mW against 80.48 mW; exit 0
+   make handoff:   22 passed, 0 failed
+   --release:      SIGNOFF PASS kurrajong_rss: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every file from ``1_synth.v`` to ``6_final.v`` and ``6_final.def`` equals
+the eighth route's (``cmp``). The two GDS files have the same size and
+differ only in the date fields of their library and structure records.
+Of the 153 figures in ``report.json`` of the release run and of the
+eighth route's run, only the RTL simulation's run time differs (3.15 s
+against 3.125 s). The clone lies outside the project's folder, where the
+sign-off command finds no lock to compare, so lock was not applicable
+there. The eighth route's run, at commit e286c7b with the same
+``signoff/`` files, passed it.
+
+Detailed routing took 1 h 35 min in the clone (1 h 31 min in the router), ``make signoff`` 2 h 10 min
+from detailed routing to its last own check, and the release run 16
+minutes, beside the own checks.
+
+Two starts did not count. The clone's first detailed routing was killed
+by the kernel for lack of memory (exit 137) at 90% of its first pass,
+with the eighth route's sign-off run and own checks beside it on the
+47 GB machine. The release run that its script ran next read a build
+without a routed database and failed (SIGNOFF FAIL, 5 passed), which says
+nothing about the design. Later, a first ``make handoff`` and a release
+run started beside ``make signoff``'s own sign-off run were stopped, to
+keep two sign-off runs from sharing the memory, and both were run again.
 
 Clock slew on the sixth route
 -----------------------------

@@ -22,3 +22,4 @@ seventh route with clock split ahead of global routing (global route; detailed r
 trial with raised M2 and M3 layer adjustment (global route; not in the flow),96,global route,54030,61626,181.872 x 139.860,53.0,-22.09,-29.74,13.54,0,not run,,closure.rst
 eighth route (seventh route flow run to the end; first signed off),96,signoff whole run,54030,62012,181.872 x 139.860,53.0,12.60,0,3.46,0,0,9245.4,closure.rst
 release run first start (clone of e286c7b; detailed routing killed for lack of memory),96,detailed route,54030,,181.872 x 139.860,53.0,,,,0,not run,,closure.rst
+release 1.0 (clean clone; make signoff and signoff run --release),96,signoff whole run,54030,62012,181.872 x 139.860,53.0,12.60,0,3.46,0,0,9245.4,closure.rst

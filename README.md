@@ -19,6 +19,21 @@ free-list pairs, and the AXI4-Lite, TAP, scan and clock pins sit on the
 north. The routed layout of the same route, without the M8 and M9 grid, is
 in `runs/kurrajong_rss_layout.png` (`make layout-picture`).
 
+## Release 1.0
+
+Release 1.0 is commit 81ec68f. From a clean clone with an empty build
+folder and an empty `HOME`, `make signoff` (ECO stage included) ended in
+SIGNOFF PASS with every own check passing, `make handoff` built and read
+back every view (22 passed, `runs/handoff/summary.txt`), and `signoff run
+signoff/kurrajong_rss.toml --release` ended in SIGNOFF PASS
+(`runs/closure.rst`, section Release run). Nothing is listed in
+`signoff/pending`. The release run's files equal the eighth route's, and
+of its 153 sign-off figures only the RTL simulation's run time differs,
+so the table of targets below holds for the release. The clone lay outside the
+project's folder, where the sign-off command finds no lock to compare, so
+its lock check was not applicable; the eighth route's run passed it with
+the same `signoff/` files.
+
 ## Targets and results
 
 Routed figures are from the eighth route: a new checkout of commit
@@ -60,8 +75,8 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 
 ## Status
 
-Closed: the eighth route is signed off (SIGNOFF PASS), and the own checks
-on its routed netlist pass (register names, scan trace and shift, MBIST
+Closed: the eighth route is signed off (SIGNOFF PASS) and released as
+1.0, and the own checks on its routed netlist pass (register names, scan trace and shift, MBIST
 with injected faults, four-state outputs, SLVT share, idle power, MBIST
 power), each of which rejects its bad input (the `-fails` targets).
 
@@ -87,10 +102,6 @@ Changed since the fourth route:
 
 Open:
 
-- Release 1.0 is not yet recorded. The first release run from a clean
-  clone stopped when its detailed routing was killed for lack of memory,
-  with the eighth route's sign-off run beside it (`runs/closure.rst`,
-  section Release run).
 - The ECO stage has ended only by copying through, on the eighth route,
   where it had nothing to change. Its incremental detailed routing has not
   yet ended on this block: on the sixth route it walked the whole die in
@@ -99,8 +110,8 @@ Open:
   two scan-in pins it had not touched (design review R22).
 - Hold at FF is +3.5 ps, and setup at SS +12.6 ps, which leaves little
   margin for a top that times the block flat.
-- The worst signal slew at SS is 315 ps against 320 ps, on a delay cell of
-  the clock tree's ungated chain.
+- The worst signal slew at SS is 315 ps against 320 ps, at the output of
+  a clock-tree delay buffer (`clock_delay_2595213`).
 
 ## RTL freeze
 

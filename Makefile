@@ -35,10 +35,11 @@ $(STAGE_DIR) $(REPORT_DIR) $(LOG_DIR) $(TEST_DIR):
 # stage stamps
 # A stage depends on its stamp, a list of its inputs' hashes and settings, which is rewritten only when
 # that list changes. A checkout or a restored cache with new file dates then rebuilds nothing, and a
-# stage whose output comes out the same stops the rebuild there.
+# stage whose output comes out the same stops the rebuild there. The new list has the shell's
+# process number in its name, so that two makes side by side do not write one file.
 STAMP_DIR = $(STAGE_DIR)/stamps
-stamp = mkdir -p $(STAMP_DIR); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new; \
-	if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+stamp = mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.$$$$.new; \
+	if cmp -s $@ $@.$$$$.new; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "$(@F): inputs changed"; fi
 
 FORCE:
 
@@ -186,11 +187,20 @@ unit-picture: $(STAGE_DIR)/$(FINAL).odb flow/unit_picture.tcl flow/picture.py | 
 # simulations run again only when their logs are older than the netlist. A read-back that stops early
 # records no result, and the closing table counts that view as failed.
 .PHONY: handoff handoff-fails
-HANDOFF_DIR = $(STAGE_DIR)/handoff
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.1)
+HANDOFF_SOURCE = $(ECO_DIR)
+HANDOFF_FINAL = 7_margin
+else
+HANDOFF_SOURCE = $(STAGE_DIR)
+HANDOFF_FINAL = $(FINAL)
+endif
+HANDOFF_DIR = $(HANDOFF_SOURCE)/handoff
+HANDOFF_LOGS = $(HANDOFF_SOURCE)/logs
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_INPUTS = $(FINAL).odb $(FINAL).v $(FINAL).def $(FINAL).spef $(FINAL).gds 4_scan_chains.txt VDD.vsrc VSS.vsrc
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_SOURCE)/$(HANDOFF_FINAL).,odb v def spef gds) $(addprefix $(STAGE_DIR)/,4_scan_chains.txt VDD.vsrc VSS.vsrc)
 STA ?= sta -no_splash -exit
-handoff_env = HANDOFF_DIR=$(HANDOFF_DIR) DEF=$(STAGE_DIR)/$(FINAL).def
+handoff_env = HANDOFF_DIR=$(HANDOFF_DIR) DEF=$(HANDOFF_SOURCE)/$(HANDOFF_FINAL).def STAGE_DIR=$(HANDOFF_SOURCE) FINAL=$(HANDOFF_FINAL)
 
 define handoff_read_corner
 	-CORNER=$(1) $(handoff_env) $(STA) -threads $(THREADS) scripts/handoff_flat.tcl > $(HANDOFF_DIR)/logs/read_flat_$(1).log 2>&1
@@ -203,22 +213,24 @@ define handoff_read_mode
 
 endef
 
-handoff: | $(LOG_DIR)
+handoff:
 	for file in $(HANDOFF_INPUTS); do \
-	    test -f $(STAGE_DIR)/$$file || { echo "$(STAGE_DIR)/$$file is missing: run make final gds first"; exit 1; }; \
+	    test -f $$file || { echo "$$file is missing: run make final gds first, or make margin-final margin-gds for RELEASE=1.1"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_LOGS)
 	mkdir -p $(addprefix $(HANDOFF_DIR)/,checks logs liberty/constraints spef constraints timing ir simulation)
-	cp $(STAGE_DIR)/$(FINAL).gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(STAGE_DIR)/$(FINAL).v $(HANDOFF_DIR)/$(TOP).v
-	for corner in $(HANDOFF_CORNERS); do cp $(STAGE_DIR)/$(FINAL).spef $(HANDOFF_DIR)/spef/$(TOP)_$$corner.spef; done
+	cp $(HANDOFF_SOURCE)/$(HANDOFF_FINAL).gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(HANDOFF_SOURCE)/$(HANDOFF_FINAL).v $(HANDOFF_DIR)/$(TOP).v
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_SOURCE)/$(HANDOFF_FINAL).spef $(HANDOFF_DIR)/spef/$(TOP)_$$corner.spef; done
 	cp $(STAGE_DIR)/4_scan_chains.txt $(HANDOFF_DIR)/scan_chains.txt
 	scripts/scan_summary $(HANDOFF_DIR)/scan_chains.txt > $(HANDOFF_DIR)/scan_summary.txt
-	-if [ ! $(LOG_DIR)/scan_shift.log -nt $(STAGE_DIR)/$(FINAL).v ] || [ ! $(LOG_DIR)/mbist_netlist_sim.log -nt $(STAGE_DIR)/$(FINAL).v ]; then \
-	    $(MAKE) --no-print-directory -k scan-sim mbist-sim SCAN_NETLIST=$(STAGE_DIR)/$(FINAL).v CHECK_NETLIST=$(STAGE_DIR)/$(FINAL).v \
-	        -o $(STAGE_DIR)/4_scan.odb -o $(STAGE_DIR)/$(FINAL).v; \
+	-if [ ! $(HANDOFF_LOGS)/scan_shift.log -nt $(HANDOFF_SOURCE)/$(HANDOFF_FINAL).v ] || [ ! $(HANDOFF_LOGS)/mbist_netlist_sim.log -nt $(HANDOFF_SOURCE)/$(HANDOFF_FINAL).v ]; then \
+	    $(MAKE) --no-print-directory -k scan-sim mbist-sim SCAN_NETLIST=$(HANDOFF_SOURCE)/$(HANDOFF_FINAL).v CHECK_NETLIST=$(HANDOFF_SOURCE)/$(HANDOFF_FINAL).v \
+	        LOG_DIR=$(HANDOFF_LOGS) TEST_DIR=$(HANDOFF_SOURCE)/tests \
+	        -o $(STAGE_DIR)/4_scan.odb -o $(HANDOFF_SOURCE)/$(HANDOFF_FINAL).v; \
 	fi
-	-cp $(LOG_DIR)/scan_shift.log $(LOG_DIR)/mbist_netlist_sim.log $(HANDOFF_DIR)/simulation/
+	-cp $(HANDOFF_LOGS)/scan_shift.log $(HANDOFF_LOGS)/mbist_netlist_sim.log $(HANDOFF_DIR)/simulation/
 	$(handoff_env) VIEW=abstract $(OPENROAD) -threads $(THREADS) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/abstract.log
 	cp constraints/func.sdc $(HANDOFF_DIR)/liberty/constraints/
 	sed '/^set_driving_cell /d; /^set_load /d' constraints/$(TOP).sdc > $(HANDOFF_DIR)/liberty/constraints/$(TOP).sdc
@@ -230,7 +242,7 @@ handoff: | $(LOG_DIR)
 	    MODE=$$mode REPORT_DIR=$(HANDOFF_DIR)/timing $(handoff_env) VIEW=mode $(OPENROAD) -threads $(THREADS) flow/handoff.tcl 2>&1 \
 	        | tee $(HANDOFF_DIR)/logs/mode_$$mode.log; \
 	done
-	IR_DATABASE=$(STAGE_DIR)/$(FINAL).odb REPORT_DIR=$(HANDOFF_DIR)/ir $(OPENROAD) -threads $(THREADS) flow/ir.tcl 2>&1 | tee $(HANDOFF_DIR)/ir/ir.log
+	IR_DATABASE=$(HANDOFF_SOURCE)/$(HANDOFF_FINAL).odb REPORT_DIR=$(HANDOFF_DIR)/ir $(OPENROAD) -threads $(THREADS) flow/ir.tcl 2>&1 | tee $(HANDOFF_DIR)/ir/ir.log
 	-$(handoff_env) klayout -b -r scripts/handoff_gds.py > $(HANDOFF_DIR)/logs/read_gds.log 2>&1
 	-$(handoff_env) $(OPENROAD) scripts/handoff_lef.tcl > $(HANDOFF_DIR)/logs/read_lef.log 2>&1
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_read_corner,$(corner)))
@@ -250,7 +262,7 @@ handoff-fails: | $(TEST_DIR)
 	head -c 60000 $(HANDOFF_DIR)/$(TOP).lef > $(TEST_DIR)/handoff_bad/$(TOP).lef
 	sed '/^    pin("ret_ready") {/,/^    }/d' $(HANDOFF_DIR)/liberty/$(TOP)_SS.lib > $(TEST_DIR)/handoff_bad/liberty/$(TOP)_SS.lib
 	cp $(HANDOFF_DIR)/checks/flat_SS.txt $(TEST_DIR)/handoff_bad/checks/
-	-HANDOFF_DIR=$(TEST_DIR)/handoff_bad DEF=$(STAGE_DIR)/$(FINAL).def $(OPENROAD) scripts/handoff_lef.tcl > $(TEST_DIR)/handoff_bad/read_lef.log 2>&1
+	-HANDOFF_DIR=$(TEST_DIR)/handoff_bad DEF=$(HANDOFF_SOURCE)/$(HANDOFF_FINAL).def $(OPENROAD) scripts/handoff_lef.tcl > $(TEST_DIR)/handoff_bad/read_lef.log 2>&1
 	-CORNER=SS HANDOFF_DIR=$(TEST_DIR)/handoff_bad $(STA) scripts/handoff_model.tcl > $(TEST_DIR)/handoff_bad/read_model.log 2>&1
 	cat $(TEST_DIR)/handoff_bad/checks/results.txt
 	if ! grep -q '^$(TOP).lef FAIL' $(TEST_DIR)/handoff_bad/checks/results.txt; then echo "handoff_lef passed the truncated abstract"; exit 1; fi
@@ -258,11 +270,94 @@ handoff-fails: | $(TEST_DIR)
 	echo "handoff_lef and handoff_model rejected the damaged views, as they should"
 
 # every level from its sources to the stream, then the sign-off command and the project's own checks
-OWN_CHECKS ?= check-scan scan-sim mbist-sim xcheck-sim slvt-share idle-power mbist-power
+OWN_CHECKS ?= check-registers check-scan scan-sim mbist-sim xcheck-sim slvt-share idle-power mbist-power
 signoff: gds final
 	status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# release 1.1: the margin ECO on the release 1.0 database
+# Hold is repaired to 14 ps at FF on the flow constraints, 4 ps above the target, for the gap between
+# new nets timed without wire and their extraction; paths within 14 ps of setup get no hold buffer.
+# Each memory clock driver takes the smallest size whose pins see 70 ps at SS without wire.
+ECO_DIR = $(BUILD)/$(TOP)_margin
+ECO_STAMPS = $(ECO_DIR)/stamps
+ECO_REPORTS = $(ECO_DIR)/reports
+MARGIN_HOLD ?= 14
+MARGIN_SETUP ?= 14
+MARGIN_MEMORY_SLEW ?= 70
+margin_env = ECO_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_REPORTS) ECO_HOLD_MARGIN=$(MARGIN_HOLD) ECO_SETUP_MARGIN=$(MARGIN_SETUP) \
+	ECO_MEMORY_SLEW=$(MARGIN_MEMORY_SLEW)
+
+.PHONY: margin margin-final margin-gds margin-transitions margin-transitions-fails margin-signoff
+margin: $(ECO_DIR)/7_margin.odb
+
+$(ECO_DIR)/logs $(ECO_REPORTS):
+	mkdir -p $@
+
+# the final reports extract 6_final.spef
+$(STAGE_DIR)/6_final.spef: $(REPORT_DIR)/6_final_summary.txt ;
+
+$(ECO_STAMPS)/7_margin_global: eco/margin.tcl flow/kit.tcl flow/reports.tcl constraints/flow.sdc constraints/$(TOP).sdc \
+	$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.spef FORCE
+	@$(call stamp,MARGIN_HOLD=$(MARGIN_HOLD) MARGIN_SETUP=$(MARGIN_SETUP) MARGIN_MEMORY_SLEW=$(MARGIN_MEMORY_SLEW))
+
+# memory clock drivers, hold repair, legalisation and incremental global routing
+$(ECO_DIR)/7_margin_global.odb $(ECO_REPORTS)/margin_nets.txt &: $(ECO_STAMPS)/7_margin_global | $(ECO_DIR)/logs $(ECO_REPORTS)
+	$(margin_env) $(OPENROAD) -threads $(THREADS) eco/margin.tcl 2>&1 | tee $(ECO_DIR)/logs/7_1_margin.log
+
+$(ECO_STAMPS)/7_margin_route: eco/margin_route.tcl flow/kit.tcl $(ECO_DIR)/7_margin_global.odb $(ECO_REPORTS)/margin_nets.txt FORCE
+	@$(call stamp,ROUTE_THREADS=$(ROUTE_THREADS))
+
+# detailed routing of the changed nets, fill, and the netlist and DEF
+$(ECO_DIR)/7_margin.odb $(ECO_DIR)/7_margin.v $(ECO_DIR)/7_margin.def &: $(ECO_STAMPS)/7_margin_route
+	$(margin_env) $(OPENROAD) -threads $(ROUTE_THREADS) eco/margin_route.tcl 2>&1 | tee $(ECO_DIR)/logs/7_2_margin_route.log
+
+# final reports of every mode, with their extraction, by the release 1.0 script
+margin-final: $(ECO_REPORTS)/7_margin_summary.txt
+
+$(ECO_STAMPS)/7_final: flow/final.tcl flow/kit.tcl flow/reports.tcl $(MODES:%=constraints/%.sdc) constraints/$(TOP).sdc $(ECO_DIR)/7_margin.odb FORCE
+	@$(call stamp,MODES=$(MODES))
+
+$(ECO_REPORTS)/7_margin_summary.txt $(ECO_DIR)/7_margin.spef &: $(ECO_STAMPS)/7_final
+	rm -f $(ECO_DIR)/7_margin.spef
+	for mode in $(MODES); do \
+	    MODE=$$mode STAGE_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_REPORTS) FINAL=7_margin $(OPENROAD) -threads $(THREADS) flow/final.tcl 2>&1 \
+	        | tee $(ECO_DIR)/logs/7_final_$$mode.log; \
+	done
+	cat $(MODES:%=$(ECO_REPORTS)/6_final_%.txt) > $@
+
+margin-gds: $(ECO_DIR)/7_margin.gds
+
+$(ECO_STAMPS)/7_gds: flow/gds.py $(ECO_DIR)/7_margin.def FORCE
+	@$(call stamp,MACROS=$(MACROS))
+
+$(ECO_DIR)/7_margin.gds: $(ECO_STAMPS)/7_gds
+	klayout -b -r flow/gds.py -rd design=$(ECO_DIR)/7_margin.def -rd gds=$@ 2>&1 | tee $(ECO_DIR)/logs/7_gds.log
+
+# memory clock pins within 100 ps at SS and every pin within 90% of its slew limit
+margin-transitions: $(ECO_REPORTS)/7_margin_summary.txt | $(ECO_DIR)/logs
+	DB=$(ECO_DIR)/7_margin.odb SPEF=$(ECO_DIR)/7_margin.spef $(OPENROAD) -threads $(THREADS) scripts/transitions.tcl 2>&1 \
+	    | tee $(ECO_DIR)/logs/transitions.log
+
+# the check must reject release 1.0, whose memory clock pins see up to 237 ps
+margin-transitions-fails: $(REPORT_DIR)/6_final_summary.txt | $(TEST_DIR)
+	status=0; DB=$(STAGE_DIR)/6_final.odb SPEF=$(STAGE_DIR)/6_final.spef $(OPENROAD) -threads $(THREADS) scripts/transitions.tcl \
+	    > $(TEST_DIR)/transitions_release_1.0.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^memory clock .* FAIL$$' $(TEST_DIR)/transitions_release_1.0.log; then \
+	    echo "transitions did not reject the release 1.0 memory clocks (exit $$status)"; exit 1; \
+	fi
+	echo "transitions rejected the release 1.0 memory clocks, as it should"
+
+# the ECO's sign-off run, then the own checks on its netlist
+margin_checks = CHECK_NETLIST=$(ECO_DIR)/7_margin.v SCAN_NETLIST=$(ECO_DIR)/7_margin.v POWER_SPEF=$(ECO_DIR)/7_margin.spef \
+	LOG_DIR=$(ECO_DIR)/logs TEST_DIR=$(ECO_DIR)/tests MBIST_CONFIG=signoff/$(TOP)_margin.toml MBIST_WORK=$(ECO_DIR)/mbist_power \
+	FULL_LOAD_REPORT=$(BUILD)/signoff/$(TOP)_margin/report.json
+margin-signoff: margin-final margin-gds
+	status=0; \
+	signoff run signoff/$(TOP)_margin.toml || status=1; \
+	for check in $(OWN_CHECKS) margin-transitions; do $(MAKE) --no-print-directory $$check $(margin_checks) || status=1; done; \
 	exit $$status
 
 # every chain traced in a netlist, the signed-off one by default, against its definition
@@ -355,8 +450,10 @@ idle-power-fails: $(CHECK_NETLIST) | $(TEST_DIR)
 
 # power on the MBIST march against the full-load figure of the last whole sign-off run
 FULL_LOAD_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
-mbist-power: $(STAGE_DIR)/$(FINAL).odb
-	scripts/mbist_power --work $(STAGE_DIR)/mbist_power --full-load $(FULL_LOAD_REPORT) | tee $(LOG_DIR)/mbist_power.log
+MBIST_CONFIG ?= signoff/$(TOP).toml
+MBIST_WORK ?= $(STAGE_DIR)/mbist_power
+mbist-power: $(STAGE_DIR)/$(FINAL).odb | $(LOG_DIR)
+	scripts/mbist_power --config $(MBIST_CONFIG) --work $(MBIST_WORK) --full-load $(FULL_LOAD_REPORT) | tee $(LOG_DIR)/mbist_power.log
 
 # the check must fail when the full-load figure lies below the MBIST one
 mbist-power-fails: $(STAGE_DIR)/$(FINAL).odb | $(TEST_DIR)
@@ -384,7 +481,7 @@ ci-place: $(STAGE_DIR)/3_1_global.odb
 
 # constraints and taps in every mode, on the globally placed design
 early: $(STAGE_DIR)/3_1_global.odb
-	signoff run signoff/$(TOP).toml --early $(STAGE_DIR)/3_1_global.odb
+	signoff run signoff/$(TOP).toml --early $(STAGE_DIR)/3_1_global.odb -j $(THREADS)
 
 # layout picture of the placement, registers coloured by unit
 picture: $(STAGE_DIR)/3_place.odb flow/picture.py
@@ -402,9 +499,8 @@ model:
 # the continuous-integration set, one line a step and a closing count
 # The steps of a group run side by side, each into its own log, which is printed when the group
 # ends: the function checks and the reference model beside the flow to global placement, whose
-# synthesis runs on one core, then the two checks that read the placed database, one after the
-# other, since each make of the flow rewrites the stage stamps.
-CI_GROUPS ?= function,model,ci-place check-floorplan-fails early
+# synthesis runs on one core, then the two checks that read the placed database.
+CI_GROUPS ?= function,model,ci-place check-floorplan-fails,early
 CI_LOG_DIR = $(BUILD)/ci
 ci:
 	@mkdir -p $(CI_LOG_DIR); passed=0; failed=0; \

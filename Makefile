@@ -310,9 +310,15 @@ $(ECO_DIR)/7_margin_global.odb $(ECO_REPORTS)/margin_nets.txt &: $(ECO_STAMPS)/7
 $(ECO_STAMPS)/7_margin_route: eco/margin_route.tcl flow/kit.tcl $(ECO_DIR)/7_margin_global.odb $(ECO_REPORTS)/margin_nets.txt FORCE
 	@$(call stamp,ROUTE_THREADS=$(ROUTE_THREADS))
 
-# detailed routing of the changed nets, fill, and the netlist and DEF
+# detailed routing of the changed nets, then up to two more rounds for the nets of any marker left,
+# then fill, and the netlist and DEF
 $(ECO_DIR)/7_margin.odb $(ECO_DIR)/7_margin.v $(ECO_DIR)/7_margin.def &: $(ECO_STAMPS)/7_margin_route
-	$(margin_env) $(OPENROAD) -threads $(ROUTE_THREADS) eco/margin_route.tcl 2>&1 | tee $(ECO_DIR)/logs/7_2_margin_route.log
+	rm -f $(ECO_DIR)/7_margin.odb
+	for round in 1 2 3; do \
+	    ROUND=$$round $(margin_env) $(OPENROAD) -threads $(ROUTE_THREADS) eco/margin_route.tcl 2>&1 | tee $(ECO_DIR)/logs/7_2_margin_route_$$round.log; \
+	    if [ -f $(ECO_DIR)/7_margin.odb ]; then break; fi; \
+	done
+	test -f $(ECO_DIR)/7_margin.odb || { echo "detailed routing of the ECO leaves violations after three rounds"; exit 1; }
 
 # final reports of every mode, with their extraction, by the release 1.0 script
 margin-final: $(ECO_REPORTS)/7_margin_summary.txt
@@ -356,7 +362,7 @@ margin_checks = CHECK_NETLIST=$(ECO_DIR)/7_margin.v SCAN_NETLIST=$(ECO_DIR)/7_ma
 	FULL_LOAD_REPORT=$(BUILD)/signoff/$(TOP)_margin/report.json
 margin-signoff: margin-final margin-gds
 	status=0; \
-	signoff run signoff/$(TOP)_margin.toml || status=1; \
+	signoff run signoff/$(TOP)_margin.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS) margin-transitions; do $(MAKE) --no-print-directory $$check $(margin_checks) || status=1; done; \
 	exit $$status
 

@@ -201,4 +201,10 @@ write_db $eco_dir/7_margin_placed.odb
 # overflowed gcell, untouched nets among them, and on a routed block every wire counts as usage.
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $eco_dir/reports/margin_congestion.rpt
 step_time global_route
+
+# access points of every pin, new cells included, while all nets are ordinary
+# The routing session takes them as they are: with the untouched nets held as special nets it has
+# none for their pins, and it stopped with a segmentation fault when it wrote them back.
+pin_access
+step_time pin_access
 write_db $eco_dir/7_margin_global.odb

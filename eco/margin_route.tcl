@@ -10,30 +10,45 @@ proc step_time {name} {
     set step_start $now
 }
 
-read_db $eco_dir/7_margin_global.odb
+# One round a session: the router's second run in one session stopped with DRT-0053. The first
+# round routes the changed nets; a later one routes again the nets in the markers that the round
+# before left, with every other net held.
+set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : 1}]
+set previous [expr {$round - 1}]
+read_db $eco_dir/[expr {$round == 1 ? "7_margin_global" : "7_margin_route_$previous"}].odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# only the changed nets are without wires
-set reroute [split [string trim [read [open $eco_dir/reports/margin_nets.txt]]] "\n"]
-set unrouted {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend unrouted [$net getName]
+if {$round == 1} {
+    # only the changed nets are without wires
+    set reroute [split [string trim [read [open $eco_dir/reports/margin_nets.txt]]] "\n"]
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted [$net getName]
+        }
     }
-}
-set others [lmap name $unrouted {expr {[lsearch -exact -sorted $reroute $name] < 0 ? $name : [continue]}}]
-puts "margin: [llength $unrouted] nets without wires, [llength $others] of them not changed by the ECO"
-if {[llength $others]} {
-    error "nets without wires that the ECO did not change: [lrange $others 0 9]"
+    set others [lmap name $unrouted {expr {[lsearch -exact -sorted $reroute $name] < 0 ? $name : [continue]}}]
+    puts "margin: [llength $unrouted] nets without wires, [llength $others] of them not changed by the ECO"
+    if {[llength $others]} {
+        error "nets without wires that the ECO did not change: [lrange $others 0 9]"
+    }
+} else {
+    set report [open $eco_dir/reports/margin_route_drc_$previous.rpt]
+    set reroute [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $report]] {set name}]]
+    close $report
+    foreach name $reroute {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "margin: round $round routes again the [llength $reroute] nets of the markers left: $reroute"
+    set handle [open $eco_dir/reports/margin_nets_$round.txt w]
+    puts $handle [join $reroute "\n"]
+    close $handle
 }
 step_time read
-
-# access points of every pin, new cells included, while all nets are still ordinary; the router then
-# takes them as they are, since with the held nets special it has none for their pins and stops
-# with a segmentation fault when it writes them back
-pin_access
-step_time pin_access
 
 # untouched nets held
 # Read back from the database, routed nets are cut at the edges of the router's tiles, and its
@@ -81,19 +96,15 @@ foreach net [$block getNets] {
 puts "margin: [llength $held] nets held"
 step_time hold_nets
 
-# held nets back, with their own routing, or without it to be routed again
-proc restore {item route} {
+# held nets back with their own routing and guides
+proc restore {item} {
     lassign $item net wire swire guides
     if {$swire ne "NULL"} {
         odb::dbSWire_destroy $swire
     }
     $net clearSpecial
     if {$wire ne "NULL"} {
-        if {$route} {
-            odb::dbWire_destroy $wire
-        } else {
-            $wire attach $net
-        }
+        $wire attach $net
     }
     foreach guide $guides {
         lassign $guide layer via_layer box congested jumper connected
@@ -104,48 +115,22 @@ proc restore {item route} {
 }
 
 # detailed route
-# A marker that a held net shares can't be cleared, since the router may not move that net. Such
-# nets are released to be routed again with the changed ones, for at most three rounds.
-set held_by_name [dict create]
-foreach item $held {
-    dict set held_by_name [[lindex $item 0] getName] $item
-}
-set released {}
-for {set round 1} {1} {incr round} {
-    set report_file $eco_dir/reports/margin_route_drc_$round.rpt
-    detailed_route -output_drc $report_file -verbose 1 -droute_end_iter 20 -no_pin_access
-    set report [open $report_file]
-    set text [read $report]
-    close $report
-    set violations [regexp -all -line {^\s*violation type:} $text]
-    set nets {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        if {[dict exists $held_by_name $name]} {
-            lappend nets $name
-        }
-    }
-    set nets [lsort -unique $nets]
-    puts "margin: round $round ends with $violations router violations, [llength $nets] held nets in them"
-    step_time detailed_route_$round
-    if {!$violations || ![llength $nets] || $round == 3} break
-    foreach name $nets {
-        restore [dict get $held_by_name $name] 1
-        dict unset held_by_name $name
-        lappend released $name
-    }
-}
-puts "margin: [llength $released] held nets released and routed again: $released"
-set handle [open $eco_dir/reports/margin_released.txt w]
-puts $handle [join $released "\n"]
-close $handle
+set report_file $eco_dir/reports/margin_route_drc_$round.rpt
+detailed_route -output_drc $report_file -verbose 1 -droute_end_iter 20 -no_pin_access
+set report [open $report_file]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "margin: round $round ends with $violations router violations"
+step_time detailed_route
 
-dict for {name item} $held_by_name {
-    restore $item 0
+foreach item $held {
+    restore $item
 }
 step_time release_nets
-write_db $eco_dir/7_margin_routed.odb
+write_db $eco_dir/7_margin_route_$round.odb
 if {$violations} {
-    error "detailed routing of the ECO ends with $violations violations, see $report_file"
+    puts "margin: round $round leaves $violations violations, see $report_file"
+    exit
 }
 set antennas [check_antennas -report_file $eco_dir/reports/margin_antennas.txt]
 if {$antennas} {

@@ -6,13 +6,11 @@ synth = "build/kurrajong_rss/1_synth.v"
 odb = "build/kurrajong_rss_margin/7_margin.odb"
 gds = "build/kurrajong_rss_margin/7_margin.gds"
 
-# Fill cells are taken out for the new cells and put back around them, under names that follow
-# their sites; every other start cell keeps its place.
+# Fill cells are taken out for the new cells and put back around them; the frozen check finds
+# no change among them, and every other start cell keeps its place.
 [frozen]
 start = "build/kurrajong_rss/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are removed before the ECO and placed again in the sites that the new cells leave free"
 
 # targets of the ECO: hold margin for a top that times the block flat, and no setup lost
 [[goal]]

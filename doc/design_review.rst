@@ -240,7 +240,12 @@ and the test or run that covers it.
        after 2 h 10 min; on the eighth it had nothing to change and copied
        the routed database through, and that copy's date made each later
        make run the stage again until commit 81ec68f
-       (``runs/closure.rst``). The incremental routing is not yet covered
+       (``runs/closure.rst``). The margin ECO (``eco/``) holds every
+       untouched net as fixed special wiring and routes the changed nets in
+       rounds: 158 nets in 3 min 24 s with no router violation, its
+       passes quick outside the changed nets, but sign-off finds ten corner-spacing faults against held nets
+       that the router does not check (``runs/margin_eco.rst``). The
+       incremental routing is not yet covered
    * - R23
      - Port skew was 52.7 ps at SS against 50 ps on the free list's
        ``ret_`` registers. The tree stage bounded each clock gate's mean

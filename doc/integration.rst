@@ -80,6 +80,38 @@ with a rising edge of ``clk``, breaks hold on these crossings in silicon
 while the block's timing still passes. In scan shift the tester drives both
 clocks at 100 MHz in phase, within the same 20 ps.
 
+The top balances its tree to the block's insertion delay from each clock
+port, in the func mode (``scripts/clock_insertion.tcl``, one corner a
+session, on each database's extracted SPEF). The memories are clocked
+ahead of the registers for their input hold.
+
+.. list-table:: Clock insertion delay of release 1.0, earliest, mean and latest (ps)
+   :header-rows: 1
+
+   * - Path
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to register clock pins (8,286)
+     - 405.3, 437.2, 500.5
+     - 297.0, 318.5, 363.8
+     - 236.2, 251.7, 284.0
+   * - ``ctrl_clk`` to register clock pins (103)
+     - 439.2, 448.0, 484.1
+     - 318.0, 324.6, 338.4
+     - 247.2, 252.6, 258.9
+   * - ``clk`` to memory clock pins (14)
+     - 379.1, 400.0, 417.0
+     - 271.1, 283.5, 293.9
+     - 210.2, 217.8, 224.8
+
+The margin ECO's database, which is not signed off (``runs/margin_eco.rst``),
+leaves the register figures within 0.7 ps and clocks the memories earlier:
+330.0, 363.3 and 395.6 ps at SS, 240.1, 261.9 and 282.2 ps at TT, and
+189.4, 204.4 and 219.7 ps at FF. Its hold at FF is +14.01 ps in every mode,
+against +4.33 ps (func, mbist) and +3.46 ps (shift, capture) in release
+1.0.
+
 Resets
 ------
 
@@ -276,7 +308,10 @@ Hand-off views
 ``build/kurrajong_rss/handoff``. It takes the routed database and the files
 made from it as they stand, so ``make final gds`` must run first. Each
 view is then read back by the tool that uses it, and ``summary.txt`` lists
-the outcome for each.
+the outcome for each. ``make handoff RELEASE=1.1`` builds the same views
+from the margin ECO's database into ``build/kurrajong_rss_margin/handoff``
+(after ``make margin-final margin-gds``). It has not been run, since that
+database is not signed off.
 
 .. list-table::
    :header-rows: 1

@@ -23,3 +23,6 @@ trial with raised M2 and M3 layer adjustment (global route; not in the flow),96,
 eighth route (seventh route flow run to the end; first signed off),96,signoff whole run,54030,62012,181.872 x 139.860,53.0,12.60,0,3.46,0,0,9245.4,closure.rst
 release run first start (clone of e286c7b; detailed routing killed for lack of memory),96,detailed route,54030,,181.872 x 139.860,53.0,,,,0,not run,,closure.rst
 release 1.0 (clean clone; make signoff and signoff run --release),96,signoff whole run,54030,62012,181.872 x 139.860,53.0,12.60,0,3.46,0,0,9245.4,closure.rst
+margin ECO attempt 1 (release flow's incremental routing on the 1.0 database; stopped in its second pass),96,detailed route,54030,62092,181.872 x 139.860,53.0,,,14.01,0,2169,,margin_eco.rst
+margin ECO attempt 3 (untouched nets held as special wiring; sign-off fails on 10 corner-spacing faults),96,signoff whole run,54030,62092,181.872 x 139.860,53.0,12.63,0,14.01,0,10,9253.9,margin_eco.rst
+margin ECO attempt 4 (nets near the changed ones left ordinary; DRT-1231),96,detailed route,54030,62092,181.872 x 139.860,53.0,,,,0,684,,margin_eco.rst

@@ -26,13 +26,30 @@ folder and an empty `HOME`, `make signoff` (ECO stage included) ended in
 SIGNOFF PASS with every own check passing, `make handoff` built and read
 back every view (22 passed, `runs/handoff/summary.txt`), and `signoff run
 signoff/kurrajong_rss.toml --release` ended in SIGNOFF PASS
-(`runs/closure.rst`, section Release run). Nothing is listed in
+(`runs/closure.rst`, section Release run). Nothing of release 1.0 is listed in
 `signoff/pending`. The release run's files equal the eighth route's, and
 of its 153 sign-off figures only the RTL simulation's run time differs,
 so the table of targets below holds for the release. The clone lay outside the
 project's folder, where the sign-off command finds no lock to compare, so
 its lock check was not applicable; the eighth route's run passed it with
 the same `signoff/` files.
+
+## Margin ECO (release 1.1, not signed off)
+
+A scripted ECO on the release 1.0 database (`eco/`, `make margin`,
+`signoff/kurrajong_rss_margin.toml`) gives each memory clock its own driver
+and repairs hold to 14 ps at FF, for a top that times the block flat. Its
+run at commit 1896530 (`runs/margin_eco.rst`) added 80 cells and moved
+none, routed 159 nets again, and took hold at FF from +3.5 to +14.0 ps in
+every mode, setup at SS from +12.60 to +12.63 ps, the memory clock pins
+from up to 237 ps to at most 74 ps and the worst signal slew from 315 to
+271 ps at SS. Its detailed routing ended with no router violation, but
+the sign-off run failed on ten corner-spacing faults between routed and
+held nets (routing, and three of them in drc), and on a fill exception of
+its frozen table that matched nothing (since removed). So there is no
+release 1.1, and release 1.0 stays the signed-off release. The ECO's two
+failing checks stand in `signoff/pending`. The release
+run, the 1.1 hand-off views and further drc seeds were not run.
 
 ## Targets and results
 
@@ -43,7 +60,7 @@ final reports, the GDS and a whole `signoff run -j 8 --record` at commit
 e286c7b, whose flow files are the same (`runs/closure.rst`, section
 Eighth route; figures in `runs/signoff.csv`). Its verdict is SIGNOFF PASS
 (28 checks passed; frozen, antenna, rebuilt, levels, faults and record
-not applicable), and `signoff/pending` is empty. Bench figures are from
+not applicable), and `signoff/pending` lists nothing of release 1.0. Bench figures are from
 the same run.
 
 | Target (requirements) | Limit | Measured | Run | State |
@@ -102,16 +119,19 @@ Changed since the fourth route:
 
 Open:
 
-- The ECO stage has ended only by copying through, on the eighth route,
-  where it had nothing to change. Its incremental detailed routing has not
-  yet ended on this block: on the sixth route it walked the whole die in
-  each pass (about 55 minutes at 8 threads on the previous machine), kept
-  about 2,000 violations through two passes and stopped with DRT-1231 on
-  two scan-in pins it had not touched (design review R22).
-- Hold at FF is +3.5 ps, and setup at SS +12.6 ps, which leaves little
-  margin for a top that times the block flat.
-- The worst signal slew at SS is 315 ps against 320 ps, at the output of
-  a clock-tree delay buffer (`clock_delay_2595213`).
+- Incremental detailed routing on the routed database (design review
+  R22). Read back from the database, routed nets show about 2,000
+  markers at the router's tile edges, which its incremental passes can't
+  clear, so the release flow's ECO stage walks the whole die in every
+  pass. The margin ECO holds the untouched nets as special wiring and
+  routes clean by the router's count, but the router checks no corner
+  spacing against special wiring, and sign-off finds ten such faults
+  (`runs/margin_eco.rst`, four attempts).
+- On release 1.0, hold at FF is +3.5 ps and setup at SS +12.6 ps, which
+  leaves little margin for a top that times the block flat, and the worst
+  signal slew at SS is 315 ps against 320 ps, at the clock-tree delay
+  buffer that drives a register file's clocks (`clock_delay_2595213`). The
+  margin ECO meets its targets for all three but is not signed off.
 
 ## RTL freeze
 
@@ -159,7 +179,13 @@ threads, with the tree stage running beside them: function checks 165 s,
 model 38 s, flow to global placement with its floorplan check 1,035 s,
 `check-floorplan-fails` 45 s, `signoff run --early` 318 s. With the first
 three side by side (commit 2f02f36), the whole set took 1,595 s at 4 threads, with a
-detailed route running beside it.
+detailed route running beside it. Since commit d11bb30, `signoff run --early`
+runs at make's thread count and beside `check-floorplan-fails` (158 s at 6
+threads on the eighth route's placed database, against 318 s on one),
+and stage stamps take a temporary name of their own, so that two makes can
+check them side by side. `.ci/run` on a new clone of commit 4d5261a, with an
+empty build folder and an empty `HOME`, took 648 s (5 passed, 0 failed),
+with a sign-off check of the margin ECO and an own check running beside it.
 
 Other targets: `make synth`, `make floorplan`, `make ir`, `make place`,
 `make scan`, `make cts`, `make global_route` (register clock nets over
@@ -172,7 +198,13 @@ changed nets routed again, or a copy when nothing changes), `make final`, `make 
 the own checks `make check-registers check-scan scan-sim mbist-sim
 xcheck-sim slvt-share idle-power mbist-power` (each with a `-fails` twin
 that must reject its bad input), with `make clock-tree-power` for the idle
-power of the tree cells by kind. `make signoff` rebuilds everything to the
+power of the tree cells by kind. The margin ECO has `make margin` (from the
+1.0 database to `build/kurrajong_rss_margin/7_margin.odb`), `make
+margin-final margin-gds`, `make margin-transitions` (memory clock pins
+within 100 ps and every pin within 90% of its slew limit at SS, with
+`margin-transitions-fails`, which must reject release 1.0) and `make
+margin-signoff` (its sign-off run and every own check on its netlist);
+`make handoff RELEASE=1.1` builds the views from its database. `make signoff` rebuilds everything to the
 GDS and runs the sign-off command and the own checks. `make handoff` builds
 the views for chip integration from the final database and reads each one
 back (Kurrajong-RSS integration notes, section Hand-off views).
@@ -198,6 +230,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `model/` | Reference model and the Toeplitz check against the published examples |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture` and `mbist` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `eco/` | The margin ECO on the release 1.0 database |
 | `scripts/` | Own checks: floorplan and scan targets, scan trace and shift, MBIST, four-state, SLVT share, idle and MBIST power |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, units, integration notes, design review |

@@ -281,12 +281,16 @@ signoff: gds final
 # Hold is repaired to 14 ps at FF on the flow constraints, 4 ps above the target, for the gap between
 # new nets timed without wire and their extraction; paths within 14 ps of setup get no hold buffer.
 # Each memory clock driver takes the smallest size whose pins see 70 ps at SS without wire.
+# After the whole placement is routed again, each combinational cell on a path within 16 ps of setup
+# at SS goes from LVT to SLVT in place, unless a pin of it is within 16 ps of hold at FF.
 ECO_DIR = $(BUILD)/$(TOP)_margin
 ECO_STAMPS = $(ECO_DIR)/stamps
 ECO_REPORTS = $(ECO_DIR)/reports
 MARGIN_HOLD ?= 14
 MARGIN_SETUP ?= 14
 MARGIN_MEMORY_SLEW ?= 70
+MARGIN_VT_SETUP ?= 16
+MARGIN_VT_HOLD ?= 16
 margin_env = ECO_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_REPORTS) ECO_HOLD_MARGIN=$(MARGIN_HOLD) ECO_SETUP_MARGIN=$(MARGIN_SETUP) \
 	ECO_MEMORY_SLEW=$(MARGIN_MEMORY_SLEW)
 
@@ -310,15 +314,24 @@ $(ECO_DIR)/7_margin_global.odb $(ECO_REPORTS)/margin_nets.txt &: $(ECO_STAMPS)/7
 $(ECO_STAMPS)/7_margin_route: eco/margin_route.tcl flow/kit.tcl $(ECO_DIR)/7_margin_global.odb $(ECO_REPORTS)/margin_nets.txt FORCE
 	@$(call stamp,ROUTE_THREADS=$(ROUTE_THREADS))
 
-# detailed routing of the changed nets, then up to two more rounds for the nets of any marker left,
-# then fill, and the netlist and DEF
-$(ECO_DIR)/7_margin.odb $(ECO_DIR)/7_margin.v $(ECO_DIR)/7_margin.def &: $(ECO_STAMPS)/7_margin_route
-	rm -f $(ECO_DIR)/7_margin.odb
-	for round in 1 2 3; do \
-	    ROUND=$$round $(margin_env) $(OPENROAD) -threads $(ROUTE_THREADS) eco/margin_route.tcl 2>&1 | tee $(ECO_DIR)/logs/7_2_margin_route_$$round.log; \
-	    if [ -f $(ECO_DIR)/7_margin.odb ]; then break; fi; \
-	done
-	test -f $(ECO_DIR)/7_margin.odb || { echo "detailed routing of the ECO leaves violations after three rounds"; exit 1; }
+# detailed routing of the whole ECO placement on the guides of its incremental global route, then fill
+$(ECO_DIR)/7_margin_routed.odb: $(ECO_STAMPS)/7_margin_route
+	$(margin_env) $(OPENROAD) -threads $(ROUTE_THREADS) eco/margin_route.tcl 2>&1 | tee $(ECO_DIR)/logs/7_2_margin_route.log
+
+$(ECO_STAMPS)/7_margin_extract: eco/margin_extract.tcl flow/kit.tcl $(ECO_DIR)/7_margin_routed.odb FORCE
+	@$(call stamp,)
+
+$(ECO_DIR)/7_margin_routed.spef: $(ECO_STAMPS)/7_margin_extract
+	$(margin_env) $(OPENROAD) -threads $(THREADS) eco/margin_extract.tcl 2>&1 | tee $(ECO_DIR)/logs/7_3_margin_extract.log
+
+$(ECO_STAMPS)/7_margin_vt: eco/margin_vt.tcl flow/kit.tcl flow/reports.tcl constraints/func.sdc constraints/$(TOP).sdc \
+	$(ECO_DIR)/7_margin_routed.odb $(ECO_DIR)/7_margin_routed.spef FORCE
+	@$(call stamp,MARGIN_VT_SETUP=$(MARGIN_VT_SETUP) MARGIN_VT_HOLD=$(MARGIN_VT_HOLD))
+
+# setup margin by threshold voltage in place on the routed database, then its DEF and netlist
+$(ECO_DIR)/7_margin.odb $(ECO_DIR)/7_margin.v $(ECO_DIR)/7_margin.def &: $(ECO_STAMPS)/7_margin_vt
+	$(margin_env) ECO_VT_SETUP=$(MARGIN_VT_SETUP) ECO_VT_HOLD=$(MARGIN_VT_HOLD) $(OPENROAD) -threads $(THREADS) eco/margin_vt.tcl 2>&1 \
+	    | tee $(ECO_DIR)/logs/7_4_margin_vt.log
 
 # final reports of every mode, with their extraction, by the release 1.0 script
 margin-final: $(ECO_REPORTS)/7_margin_summary.txt

@@ -133,6 +133,60 @@ database (``7_margin_global.odb``):
        without an access point) 2 min 43 s into its second pass. Not
        committed (the script of attempt 3 stands).
 
+Cause of the tile-edge markers
+------------------------------
+
+A cause inside the release 1.0 flow was tested before any further
+routing. ``flow/detail_route.tcl`` writes ``6_2_detail_route.odb`` straight
+after ``detailed_route``, runs ``check_antennas`` and then writes
+``6_3_route.odb``. OpenROAD's antenna checker can call ``odb::orderWires``,
+which rewrites a net's wire encoding, and the public OpenROAD issue
+"extract_parasitics corrupts the routing it measures: odb::orderWires()
+re-encode is not geometry-preserving" reports that call turning a clean
+route into one with hundreds of violations. If the antenna check did that
+here, the ECO would read wires that the router never wrote. The tests,
+run on the eighth route's build (scripts in the development area, not
+committed; each a session of its own at 2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Result
+   * - ``drt::check_drc -box {120000 100000 140000 120000}`` (the 20 um
+       square, in database units) on ``6_2_detail_route.odb``
+     - 38 markers in 27 s: 26 ``Lef58EolKeepOut``, 8 metal spacing, 3
+       corner spacing, 1 end of line
+   * - the same on ``6_3_route.odb``
+     - 38 markers in 29 s, on the same nets; a few end-of-line keep-out
+       boxes differ in extent
+   * - ``6_2_detail_route.odb`` read, ``check_antennas`` alone (0
+       violations, 38 s), ``write_db``, then the same square
+     - 38 markers, the same report byte for byte as
+       ``6_2_detail_route.odb``
+   * - ``isWireOrdered`` on every wired net before and after that
+       ``check_antennas``
+     - 0 of 63,204 before and after; the four nets of the square's first
+       markers kept their shape counts (46, 35, 890, 470)
+   * - ``NETS`` section of the DEF written from ``6_2_detail_route.odb``,
+       from it after ``check_antennas``, and of ``6_3_route.def`` and
+       ``6_final.def``
+     - identical (same ``md5sum``)
+
+The markers are therefore in the database as the router wrote it, before
+any antenna check, and the installed build's ``check_antennas`` changes
+no wire of this design. No database of the 1.0 flow is written after an
+extraction either: ``flow/eco.tcl`` writes ``6_final.odb`` before
+``extract_parasitics``, and ``flow/final.tcl`` writes none. The cause is
+elsewhere, between the router's own view of its wires at the end of a
+run and what it reads back from the database; it was not found further.
+
+Attempt 5, an incremental route with every net ordinary on the router's
+own wires from ``6_2_detail_route.odb``, was not run: its premise, that the
+wires of ``6_3_route.odb`` and ``6_final.odb`` differ from the router's,
+does not hold, and attempt 1 already routed with every net ordinary on
+those same wires.
+
 Results
 -------
 

@@ -240,12 +240,19 @@ and the test or run that covers it.
        after 2 h 10 min; on the eighth it had nothing to change and copied
        the routed database through, and that copy's date made each later
        make run the stage again until commit 81ec68f
-       (``runs/closure.rst``). The margin ECO (``eco/``) holds every
-       untouched net as fixed special wiring and routes the changed nets in
-       rounds: 158 nets in 3 min 24 s with no router violation, its
-       passes quick outside the changed nets, but sign-off finds ten corner-spacing faults against held nets
-       that the router does not check (``runs/margin_eco.rst``). The
-       incremental routing is not yet covered
+       (``runs/closure.rst``). In the margin ECO, four incremental
+       attempts failed: the router's passes can't clear about 2,000
+       markers at its tile edges on nets read back from the database, and
+       holding untouched nets as special wiring left ten corner-spacing
+       faults. The markers are already in the router's own output (their
+       cause there was not found): the same markers lie in ``6_2_detail_route.odb``, written straight after
+       ``detailed_route``, and the antenna check changes no wire (same
+       ``NETS`` section, no net marked ordered). The margin ECO now routes
+       its whole placement again on the guides of its incremental global
+       route, 0 router violations in 1 h 42 min, and sign-off passes
+       routing and drc (``runs/margin_eco.rst``, attempt 6 and the
+       sign-off of release 1.1). Incremental routing stays missed, so a
+       late fix still costs a whole detailed route
    * - R23
      - Port skew was 52.7 ps at SS against 50 ps on the free list's
        ``ret_`` registers. The tree stage bounded each clock gate's mean

@@ -105,12 +105,35 @@ ahead of the registers for their input hold.
      - 271.1, 283.5, 293.9
      - 210.2, 217.8, 224.8
 
-The margin ECO's database, which is not signed off (``runs/margin_eco.rst``),
-leaves the register figures within 0.7 ps and clocks the memories earlier:
-330.0, 363.3 and 395.6 ps at SS, 240.1, 261.9 and 282.2 ps at TT, and
-189.4, 204.4 and 219.7 ps at FF. Its hold at FF is +14.01 ps in every mode,
-against +4.33 ps (func, mbist) and +3.46 ps (shift, capture) in release
-1.0.
+.. list-table:: Clock insertion delay of the release 1.1 candidate (margin ECO, development run at commit 794b529), earliest, mean and latest (ps)
+   :header-rows: 1
+
+   * - Path
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to register clock pins (8,286)
+     - 404.0, 435.9, 500.5
+     - 296.0, 317.6, 363.7
+     - 235.5, 251.1, 283.9
+   * - ``ctrl_clk`` to register clock pins (103)
+     - 439.2, 448.0, 484.1
+     - 318.0, 324.6, 338.5
+     - 247.2, 252.6, 258.9
+   * - ``clk`` to memory clock pins (14)
+     - 329.2, 361.7, 394.8
+     - 239.9, 261.0, 281.9
+     - 189.5, 203.9, 218.2
+
+The margin ECO routes its whole placement again, so these figures are
+taken on its own routed database and SPEF. The register figures lie
+within 1.4 ps of release 1.0's, and the memories are clocked about 38 ps
+earlier at SS, since each has its own clock driver. Its hold at FF is
++10.24 ps in every mode (sign-off), against +4.33 ps (func, mbist) and
++3.46 ps (shift, capture) in release 1.0, and its setup at SS +16.61 ps
+(capture) and +17.27 ps (func, mbist). Release 1.0 stays the released
+design until release 1.1 is made from a clean checkout
+(``runs/margin_eco.rst``).
 
 Resets
 ------

@@ -13,8 +13,9 @@ register files' ``rclk`` and ``wclk`` pins 232 to 237 ps and the free-list
 clocks about 120 ps, above the memories' own default max transition of
 227 ps.
 
-The ECO is a script on the release 1.0 database (``eco/margin.tcl`` and
-``eco/margin_route.tcl``, ``make margin``), with its own build folder
+The ECO is a set of scripts on the release 1.0 database (``eco/margin.tcl``,
+``eco/margin_route.tcl``, ``eco/margin_extract.tcl`` and
+``eco/margin_vt.tcl``, ``make margin``), with its own build folder
 (``build/kurrajong_rss_margin``) and sign-off configuration
 (``signoff/kurrajong_rss_margin.toml``). The RTL, constraints and flow
 scripts of 1.0 are unchanged, so ``make signoff`` still rebuilds 1.0.
@@ -121,8 +122,8 @@ database (``7_margin_global.odb``):
        the markers that the round before left, with every other net held
      - first round 6 min 12 s at 8 threads and 8.1 GB, 1 marker (the same
        short); second round, ``_46844_`` and ``_47230_``, 1 min 10 s and
-       0 violations. This is the committed script. Its result fails sign-off
-       on ten corner-spacing faults (below).
+       0 violations. This was the script of commit 1896530. Its result
+       failed sign-off on ten corner-spacing faults (below).
    * - 4. As 3, with the nets near a changed net left ordinary
      - untouched nets with a shape within 1 um of a changed net's guides
        (6,465 of 63,176) not held, so that the router checks corner
@@ -131,7 +132,7 @@ database (``7_margin_global.odb``):
        keep-out, 103 M2 and 56 M1 metal spacing), the tile-edge markers of
        the near nets, and the round stopped with ``DRT-1231`` (a pin
        without an access point) 2 min 43 s into its second pass. Not
-       committed (the script of attempt 3 stands).
+       committed.
 
 Cause of the tile-edge markers
 ------------------------------
@@ -187,101 +188,207 @@ wires of ``6_3_route.odb`` and ``6_final.odb`` differ from the router's,
 does not hold, and attempt 1 already routed with every net ordinary on
 those same wires.
 
-Results
--------
+Attempt 6: the whole placement routed again
+-------------------------------------------
 
-The committed script (attempt 3) was run in a new checkout of commit
-1896530 whose build folder had been empty at the start of the release 1.0
-rebuild (below), with ``make margin-signoff SIGNOFF_ARGS=--record`` at 8
-threads and 14 for routing. Step times: read 52 s, memory clocks 1 s, hold
-repair 11 s, legalization 2 s, incremental global routing 2 s, pin access
-174 s, first routing round 3 min 24 s (190 s in the router), second round
-33 s, fill and write 14 s. The router ended with no violation, the same
-80 cells and 158 nets as the development run, and the same short in the
-first round.
-
-``signoff run signoff/kurrajong_rss_margin.toml -j 8 --record``:
+Since the cause lies outside the antenna check, the ECO now routes its
+whole placement as the release 1.0 flow routes its own
+(``eco/margin_route.tcl``): every signal and clock wire of
+``7_margin_global.odb`` is destroyed (63,126 nets), the guides of the
+incremental global route and the locked placement stay, and
+``detailed_route`` runs with the 1.0 flow's layers and options and computes
+pin access afresh. Then the antenna check, fill and
+``7_margin_routed.odb``, written before any extraction. Every net is
+ordinary, so the router checks every rule, corner spacing included,
+against every neighbour. The router's log, at 14 threads (commit 794b529
+less its threshold-voltage step, in the development checkout whose release
+1.0 build was described below):
 
 .. code-block:: text
 
-   FAIL  frozen       1 frozen.except names that match no change: FILLER_*
-   FAIL  routing      rules/Corner_Spacing/M2: 5, M3: 4, M4: 1, for example _47228_ and _47230_ at 169.404 68.211 um
-   FAIL  drc          rule/M2.S.6: 1 at (110.87, 94.13); rule/M3.S.6: 2 at (70.08, 108.61), (66.48, 109.95)
-   PASS  goals        6 of 6 items passed
-   SIGNOFF FAIL kurrajong_rss_margin (not signed off): 25 passed; failed: frozen, routing, drc
+   margin: wires of 63126 nets destroyed
+   [INFO DRT-0199]   Number of violations = 17047.    (0th optimization iteration, 24 min 08 s)
+   [INFO DRT-0199]   Number of violations = 2124.     (1st, 35 min 35 s, peak 25.5 GB)
+   [INFO DRT-0199]   Number of violations = 1306.     (2nd, 24 min 11 s)
+   [INFO DRT-0199]   Number of violations = 22.       (3rd, 13 min 11 s)
+   [INFO DRT-0199]   Number of violations = 3.        (4th guides tiles, 59 s)
+   [INFO DRT-0199]   Number of violations = 3.        (5th guides tiles, 13 s)
+   [INFO DRT-0199]   Number of violations = 0.        (6th stubborn tiles, 3 min 26 s)
+   [INFO DRT-0267] cpu time = 12:51:28, elapsed time = 01:41:47, memory = 22772.41 (MB), peak = 25517.79 (MB)
+   margin: detailed route ends with 0 router violations
+   margin time detailed_route             6290.7 s
+   [INFO ANT-0002] Found 0 net violations.
 
-The frozen check found the fill unchanged, so its exception for fill cells
-matched nothing; it was taken out of the configuration afterwards. Its
-figures: 80 cells added, 0 resized, 0 removed, 0 moved, 159 nets
-rerouted. Run again without the exception (``--only frozen,goals`` on the
-same database), frozen passed 6 of 6 items; goals failed there only because
-that run computes no slack. Each of the ten routing faults lies between a net that the ECO
-routed and a held net (or, for ``_47228_`` and ``_47230_``, a net of the
-second round), and drc found three of them in its sampled windows: the
-router checks no corner spacing against special wiring, which is how the
-held nets reach it. Attempt 4 was meant to cure that. Every other check
-passed, and so did every own check on the ECO's netlist (register names
-9,292 of 9,292, 16 scan chains traced and shifted, MBIST with a fault in
-each macro 12 passed, four-state outputs 11 passed, SLVT 0.10%, idle
-11.4%, full load 80.52 mW against MBIST 72.29 mW, ``make
-margin-transitions`` with memory clock pins at most 73.8 ps and the worst
-pin at 84.6% of its limit). ``make margin-transitions-fails``, run on
-the eighth route's build, rejected release 1.0 (memory clock pins up to
-236.8 ps, 315.1 ps at ``clock_delay_2595213/Y``).
+Release 1.0's own route took 1 h 30 min 51 s in five passes (17,181,
+2,308, 1,349, 30, 0 violations) for 372,949 um of wire; the ECO's took
+1 h 41 min 47 s for 373,014 um. Pin access took 2 min 47 s of it.
 
-.. list-table:: Release 1.0 against the margin ECO (sign-off figures, FF hold and SS setup)
+The whole sign-off run on that routed database (before the step below)
+passed 27 checks, routing and drc among them, and failed only goals:
+setup at SS was +8.19 ps against the goal of 12.5 ps. Routing again moved
+the slack of paths near the limits by a few picoseconds both ways: the
+worst setup path (``u_credit.st_in_use[127]`` to ``u_cache.read_pop``)
+lost 4.4 ps, and hold at FF went from +14.01 to +10.24 ps in every mode,
+mostly through the clock nets, which were routed again too. The frozen
+check counted 80 cells added, none moved or removed, and 27,952 nets
+rerouted: the nets whose wires differ from ``6_final.odb``, which is
+fewer than all 63,126, since the router drew the rest as before.
+
+Setup by threshold voltage in place
+-----------------------------------
+
+Setup is repaired on the routed database rather than before routing,
+since a new route moves the slack by as much as a repair before it would
+add. ``eco/margin_extract.tcl`` extracts the routed database in a session
+that writes no database (35 s; its SPEF equals the final reports' except
+for the date line), and ``eco/margin_vt.tcl`` reads both, takes every path
+at SS within 16 ps of setup in func (10 paths), and puts each LVT
+combinational cell on them into the SLVT flavour of the same cell, unless
+one of its pins is within 16 ps of hold at FF. The two flavours' LEF
+abstracts differ only in their implant obstructions (``LVTN`` and ``LVTP``
+against ``SLVTN`` and ``SLVTP``, read for ``MAJx2`` and ``NAND2xp5``), so no wire, pin or place changes and the database is
+not routed again:
+
+.. code-block:: text
+
+   margin vt: func slack before, setup bound 16 ps, hold bound 16 ps
+   ss  setup WNS     8.19 ps  TNS       0.00 ps  hold WNS    22.93 ps
+   ff  setup WNS   220.53 ps  TNS       0.00 ps  hold WNS    10.24 ps
+   margin vt: 10 paths under 16 ps, 23 cells to SLVT
+   margin vt: func slack after, 23 cells to SLVT
+   ss  setup WNS    17.71 ps  TNS       0.00 ps  hold WNS    22.93 ps
+   ff  setup WNS   220.53 ps  TNS       0.00 ps  hold WNS    10.24 ps
+   SLVT cells 88 of 61768 (0.14%)
+
+The first version queried hold between swaps and read a setup slack of
+-549 ps after them, which a fresh session with the same 23 swaps did not
+see (+17.71 ps); the committed script queries every candidate first and
+swaps in one pass, and the final reports and sign-off time the result in
+sessions of their own. No candidate was kept for hold. The swaps take the
+frozen check's resized count to 23.
+
+Results
+-------
+
+The scripts of commit 794b529 were run in the development checkout: the
+route above, then ``make margin-signoff SIGNOFF_ARGS=--record`` at 8
+threads, which ran extraction, the threshold-voltage step, the final
+reports of every mode, the GDS, the whole sign-off run and every own check
+on the ECO's netlist. The sign-off run passed 26 checks and failed routing
+and drc only because each found nothing under its pending row from attempt
+3 (``nothing fails under the pending row ...: remove the row``); goals
+passed 6 of 6 (setup +16.61 ps, hold +10.24 ps). With the two rows
+removed, the whole run was made again on the same files (section Sign-off
+of release 1.1 below). The own checks on the ECO's netlist all passed:
+register names 9,292 of 9,292, 16 scan chains traced and shifted, MBIST
+with a fault in each macro 12 passed, four-state outputs 11 passed, SLVT
+0.14%, idle 11.4% (1.287 of 11.322 mW), full load 80.52 mW against MBIST
+72.30 mW, and ``make margin-transitions`` with memory clock pins at most
+70.1 ps and the worst pin ``_67092_/A1`` at 274.1 ps, 85.6% of its limit.
+
+.. list-table:: Release 1.0, attempt 3 and release 1.1 (sign-off figures unless named)
    :header-rows: 1
 
    * - Figure
      - 1.0
-     - ECO
-   * - Setup at SS, every mode
+     - Attempt 3 (1896530)
+     - 1.1 (794b529)
+   * - Setup at SS
      - +12.60 ps
      - +12.63 ps
+     - +16.61 ps (capture), +17.27 ps (func, mbist)
    * - Hold at FF, func and mbist
      - +4.33 ps
      - +14.01 ps
+     - +10.24 ps
    * - Hold at FF, shift and capture
      - +3.46 ps
      - +14.01 ps
+     - +10.24 ps
    * - Hold at TT, every mode
      - +11.86 ps
-     - +17.68 ps (shift, capture), +18.89 ps (func, mbist)
-   * - Worst signal slew at SS
+     - +17.68 to +18.89 ps
+     - +18.54 ps
+   * - Worst signal slew at SS (``scripts/transitions.tcl``)
      - 315.1 ps (``clock_delay_2595213/Y``)
-     - 270.8 ps (``_67092_/A1``, 84.6% of its limit)
+     - 270.8 ps (``_67092_/A1``, 84.6%)
+     - 274.1 ps (``_67092_/A1``, 85.6%)
    * - Memory clock pins at SS
      - 118.6 to 236.8 ps
      - 62.5 to 73.8 ps
-   * - Memory clock insertion at SS (mean)
-     - 400.0 ps
-     - 363.3 ps
+     - 62.3 to 70.1 ps
    * - Idle against full-load cell power
      - 11.1%
+     - 11.4%
      - 11.4%
    * - Full load, MBIST
      - 80.48 mW, 72.26 mW
      - 80.52 mW, 72.29 mW
-   * - IR drop, VDD
+     - 80.52 mW, 72.30 mW
+   * - IR drop, VDD and VSS
+     - 1.90%, 1.83%
      - 1.90%
-     - 1.90%
-   * - Placed cells, cell area
-     - 62,012, 9,245.4 um2
-     - 62,092, 9,253.9 um2
-   * - Nets routed again
+     - 1.90% (13.3 mV), 1.83%
+   * - Placed cells, cell area, SLVT cells
+     - 62,012, 9,245.4 um2, 65
+     - 62,092, 9,253.9 um2, 65
+     - 62,092, 9,253.9 um2, 88
+   * - Cells added, resized, moved (frozen)
+     - (release)
+     - 80, 0, 0
+     - 80, 23, 0
+   * - Nets routed again (frozen)
      - (full route)
      - 159
+     - 27,952 (whole placement routed)
    * - Routing faults in sign-off
      - 0
      - 10 corner spacing
+     - 0
    * - Run time
      - 2 h 33 min to the GDS
      - about 8 min from the 1.0 database
+     - about 1 h 52 min from the 1.0 database to ``7_margin.odb``: placement
+       steps about 4 min (as in attempt 3), routing 1 h 46 min, extraction
+       35 s, swaps about 70 s
 
-The slew and insertion figures come from ``scripts/transitions.tcl`` and
-``scripts/clock_insertion.tcl`` on each database's SPEF. Hold at FF by
-mode on the ECO's database (sign-off): func +14.01 ps, shift +14.01 ps,
-capture +14.01 ps, mbist +14.01 ps.
+Sign-off of release 1.1
+-----------------------
+
+With the two pending rows of attempt 3 removed (``signoff/pending`` empty),
+the whole run was made again on the same files of commit 794b529,
+``signoff run signoff/kurrajong_rss_margin.toml -j 3 --record``, beside
+release 1.0's detailed route in the clean checkout (below), in 49 min:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  slack        84 of 84 items passed
+   PASS  goals        6 of 6 items passed
+   SIGNOFF PASS kurrajong_rss_margin: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the run before (setup +16.61 ps, hold +10.24
+ps, 80.525 mW, 373,014 um of wire) and are in ``runs/signoff.csv``. The
+lock check is not applicable in a checkout outside the project's folder.
+The own checks are those of the ``make margin-signoff`` run above, on the
+same netlist. This is a development checkout whose 1.0 build was made from
+an empty build folder at commit 0e0e523 (below), not the clean checkout
+of a release run.
+
+Attempt 3 in sign-off
+---------------------
+
+Attempt 3 was run in a new checkout of commit 1896530 with ``make
+margin-signoff SIGNOFF_ARGS=--record``: 80 cells added, none moved, 159
+nets rerouted, no router violation. Sign-off failed on frozen (a fill
+exception that matched nothing, since removed), on routing (ten
+corner-spacing faults, M2 5, M3 4, M4 1, for example ``_47228_`` and
+``_47230_`` at 169.404 68.211 um) and on drc (three of them, M2.S.6 and
+M3.S.6, in its sampled windows). Each fault lay between a net that the ECO
+routed and a net held as special wiring, against which the router checks
+no corner spacing. Every other check and every own check passed.
 
 Release 1.0 rebuilt
 -------------------
@@ -294,20 +401,28 @@ while a development run of the ECO had the memory). ``1_synth.v``,
 the eighth route's (``sha256sum``). The checkout was then moved to commit
 1896530, which changes no file of the 1.0 flow.
 
+Release 1.0 in a clean checkout
+-------------------------------
+
+For the release of 1.1, a new clone of commit f0756a8 with an empty build
+folder and an empty ``HOME`` built release 1.0 up to global routing (48
+min), and then ran ``make signoff``. Its detailed routing was killed by the
+kernel's out-of-memory handler 55 min in, while the ECO's sign-off run
+(whose largest process took 13.5 GB) and its final reports ran beside it
+(the router holds 24 to 25.5 GB of the machine's 47). It was started
+again with nothing but checks of a few GB beside it. A sign-off run and a
+full detailed route must not share this machine.
+
 Not done
 --------
 
-- The ECO is not signed off, so there is no release 1.1: release 1.0
-  stays the signed-off release. Four attempts at the ECO's detailed
-  routing are recorded above. Attempt 3 ends with no router violation,
-  and its first pass visits every tile in under four minutes with nothing
-  to do away from the changed nets, but it leaves ten corner-spacing faults that the
-  router does not see.
-- ``signoff run --release``, ``make handoff RELEASE=1.1`` and the
-  integration figures of 1.1 views were not run, since the ECO failed
-  sign-off. The drc check read its usual 57 of 285 windows; no further
-  seeds were run (``scripts/drc_windows.py`` lists the windows that runs
-  read: 56 distinct windows in the eighth route's run, none in the die's
-  bottom five rows of windows but one).
-- The sign-off run wrote its figures to that checkout's
-  ``runs/signoff.csv``; they are not committed, since the run failed.
+- Release 1.1 is not made. The steps from a clean checkout (``make
+  margin-signoff``, the whole 1.0 sign-off run on the rebuilt database,
+  ``signoff run signoff/kurrajong_rss_margin.toml --release`` and ``make
+  handoff RELEASE=1.1``) have not run there; release 1.0 stays the
+  released design until they pass.
+- Incremental detailed routing is still missed (attempts 1 to 4). The
+  cause of the tile-edge markers in the router's own output was not found.
+- Hold at FF on the ECO is +10.24 ps, 0.24 ps above its goal and 3.8 ps
+  below the repair's 14 ps, since the whole route moved the clock wires.
+  A hold repair after routing would need routing again; none was tried.

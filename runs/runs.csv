@@ -26,3 +26,6 @@ release 1.0 (clean clone; make signoff and signoff run --release),96,signoff who
 margin ECO attempt 1 (release flow's incremental routing on the 1.0 database; stopped in its second pass),96,detailed route,54030,62092,181.872 x 139.860,53.0,,,14.01,0,2169,,margin_eco.rst
 margin ECO attempt 3 (untouched nets held as special wiring; sign-off fails on 10 corner-spacing faults),96,signoff whole run,54030,62092,181.872 x 139.860,53.0,12.63,0,14.01,0,10,9253.9,margin_eco.rst
 margin ECO attempt 4 (nets near the changed ones left ordinary; DRT-1231),96,detailed route,54030,62092,181.872 x 139.860,53.0,,,,0,684,,margin_eco.rst
+margin ECO cause test (drt::check_drc on a 20 um square of 6_2_detail_route and 6_3_route; 38 markers in each),96,check,54030,62012,181.872 x 139.860,53.0,,,,,38,,margin_eco.rst
+margin ECO attempt 6 (whole placement routed again; sign-off fails goals only on setup),96,signoff whole run,54030,62092,181.872 x 139.860,53.0,8.19,0,10.24,0,0,9253.9,margin_eco.rst
+margin ECO attempt 6 with setup by threshold voltage (23 cells to SLVT; development run at 794b529),96,signoff whole run,54030,62092,181.872 x 139.860,53.0,16.61,0,10.24,0,0,9253.9,margin_eco.rst

@@ -22,3 +22,26 @@ kurrajong_rss,setup_slack_ns,0.012604
 kurrajong_rss,synth_cells,54030
 kurrajong_rss,timed_endpoints,75177
 kurrajong_rss,wire_length_um,372949
+kurrajong_rss_margin,bench_hash_width_bits,96
+kurrajong_rss_margin,bench_idle_end_ns,9931
+kurrajong_rss_margin,bench_idle_start_ns,3535
+kurrajong_rss_margin,bench_ipv4_cycles_per_kdesc,1000
+kurrajong_rss_margin,bench_ipv4_latency_cycles,8
+kurrajong_rss_margin,bench_ipv6_cycles_per_kdesc,3000
+kurrajong_rss_margin,bench_ipv6_latency_cycles,10
+kurrajong_rss_margin,bench_workload_end_ns,13742
+kurrajong_rss_margin,bench_workload_start_ns,7753
+kurrajong_rss_margin,cell_area_um2,9253.91
+kurrajong_rss_margin,core_area_um2,25436.6
+kurrajong_rss_margin,die_area_um2,26845.2
+kurrajong_rss_margin,excepted_endpoints,2272
+kurrajong_rss_margin,exceptions,12
+kurrajong_rss_margin,hold_slack_ns,0.010237
+kurrajong_rss_margin,ipv6_cycles_to_plan,1000
+kurrajong_rss_margin,max_delays_ns,13
+kurrajong_rss_margin,period_ns,1
+kurrajong_rss_margin,power_mw,80.5246
+kurrajong_rss_margin,setup_slack_ns,0.016609
+kurrajong_rss_margin,synth_cells,54030
+kurrajong_rss_margin,timed_endpoints,75177
+kurrajong_rss_margin,wire_length_um,373014

@@ -34,22 +34,32 @@ project's folder, where the sign-off command finds no lock to compare, so
 its lock check was not applicable; the eighth route's run passed it with
 the same `signoff/` files.
 
-## Margin ECO (release 1.1, not signed off)
+## Margin ECO (release 1.1 candidate)
 
 A scripted ECO on the release 1.0 database (`eco/`, `make margin`,
 `signoff/kurrajong_rss_margin.toml`) gives each memory clock its own driver
-and repairs hold to 14 ps at FF, for a top that times the block flat. Its
-run at commit 1896530 (`runs/margin_eco.rst`) added 80 cells and moved
-none, routed 159 nets again, and took hold at FF from +3.5 to +14.0 ps in
-every mode, setup at SS from +12.60 to +12.63 ps, the memory clock pins
-from up to 237 ps to at most 74 ps and the worst signal slew from 315 to
-271 ps at SS. Its detailed routing ended with no router violation, but
-the sign-off run failed on ten corner-spacing faults between routed and
-held nets (routing, and three of them in drc), and on a fill exception of
-its frozen table that matched nothing (since removed). So there is no
-release 1.1, and release 1.0 stays the signed-off release. The ECO's two
-failing checks stand in `signoff/pending`. The release
-run, the 1.1 hand-off views and further drc seeds were not run.
+and repairs hold to 14 ps at FF, for a top that times the block flat
+(`runs/margin_eco.rst`). Incremental detailed routing on the routed
+database did not end clean in four attempts, and the tile-edge markers
+behind it were found in the router's own output (`6_2_detail_route.odb`),
+not made by the antenna check. So the ECO routes its whole placement
+again on the guides of its incremental global route, and then brings setup
+to 16 ps at SS by putting 23 cells from LVT into SLVT in place, with no
+wire, pin or place change. Run in the development checkout at commit
+794b529: 80 cells added, 23 resized, none moved, the whole sign-off run
+ended in SIGNOFF PASS (28 passed) with `signoff/pending` empty, and every
+own check passed on its netlist. Against release 1.0, setup at SS went
+from +12.60 to +16.61 ps, hold at FF from +3.46 ps (shift, capture) and
++4.33 ps (func, mbist) to +10.24 ps in every mode, the memory clock pins
+from up to 237 ps to at most 70 ps and the worst signal slew from 315 to
+274 ps at SS. Hold came out 3.8 ps below the 14 ps of the repair, since
+the new route moved the clock wires too; the ECO's goal is 10 ps.
+
+Release 1.0 (commit 81ec68f) stays the released design until release 1.1
+is made from a clean checkout: `make margin-signoff`, the whole 1.0
+sign-off run on the rebuilt database, `signoff run
+signoff/kurrajong_rss_margin.toml --release` and `make handoff
+RELEASE=1.1`. None of these has been run from a clean checkout yet.
 
 ## Targets and results
 
@@ -63,30 +73,37 @@ Eighth route; figures in `runs/signoff.csv`). Its verdict is SIGNOFF PASS
 not applicable), and `signoff/pending` lists nothing of release 1.0. Bench figures are from
 the same run.
 
-| Target (requirements) | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.0 ns, setup uncertainty 30 ps | setup slack +12.6 ps in every mode (SS) | eighth route, `signoff run` | met |
-| Hold at SS and FF | uncertainty 8 ps, 28 ps between clocks | worst hold slack +3.5 ps (FF, shift and capture), +4.3 ps (FF, func and mbist), +15.2 ps at SS | eighth route, `signoff run` | met |
-| Control clock, TCK, scan shift | 500 MHz, 50 MHz, 100 MHz | every mode met at SS, TT and FF (slack check, 84 items) | eighth route, `signoff run` | met |
-| Clock trees | core and control balanced within 30 ps, clock slew 60 ps | control minus core mean arrival +10.7 ps (SS), +0.9 ps (FF); clock slew 29.8 ps at TT (76.3 ps on the sixth route) | eighth route, `signoff run` | met |
-| Port skew | at most 50 ps at a 1 ns period | 45.0 ps at SS, 31.2 ps at TT, 24.2 ps at FF | eighth route, `signoff run` | met |
-| Port budgets | ingress 400 ps, returns 450 ps, completions 500 ps, AXI4-Lite 1.0 ns, test pins 40% | constrained, sdc and slack pass | eighth route, `signoff run` | met |
-| Slew, capacitance, fanout | Liberty limits | electrical passes in every mode and corner (worst signal slew 315 ps at SS against 320) | eighth route, `signoff run` | met, narrowly on slew |
-| Static IR per rail | 2.4% at the workload's power, 3% at 1.25 times | VDD 1.90% (13.3 mV), VSS 1.83% at 80.48 mW (TT, full load); about 2.38% at 1.25 times, scaled | eighth route, `signoff run` | met; memory power is an estimate |
-| Power workload | the larger of full load and MBIST | full load 80.48 mW; MBIST march 72.26 mW (TT, routed netlist) | eighth route, `signoff run` and `make mbist-power` | full load is the sign-off workload |
-| Idle power | at most 15% of full-load cell power | 11.1% (1.250 of 11.278 mW), typical corner, routed parasitics | eighth route, `make idle-power` | met |
-| SLVT share | at most 32% of cells | 0.10% | eighth route, `make slvt-share` | met |
-| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass; the deck ran on 57 of the die's 285 windows | eighth route, `signoff run` | met on the windows read |
-| IPv4 throughput | 1,000 cycles a thousand descriptors | 1,000 | bench run test=workload | met |
-| IPv6 throughput | 288 / width cycles each | 3,000 at width 96 | bench run test=workload | met |
-| Latency, accept to `cpl_valid` | at most 12 cycles | IPv4 8, IPv6 10, asserted on every uncontended descriptor | bench, all runs | met |
-| Scan | 16 chains within 1%, lockups between clocks | 567 to 568 flops (0.18%), one `DLLx1`; chains traced and shifted in the routed netlist, 16 passed | eighth route, `make check-scan scan-sim` | met |
-| MBIST | march on all eleven macros through the TAP, failing macro and address reported | clean run passes; a stuck bit in each macro in turn is reported with macro, address and bit (12 passed) | eighth route, `make mbist-sim` | met |
-| Four-state outputs | no control output unknown after reset | 11 passed | eighth route, `make xcheck-sim` | met |
-| Outline | about 1.3:1 at 53% starting utilization | die 186.192 x 144.180 um, core 181.872 x 139.860 um, 53.0%; die area goal 26,845 um2 | eighth route, `signoff run` goals | met; frozen |
-| Size | about 50,000 placed cells | 62,012 placed (48,882 logic cells, 54,030 synthesized) | eighth route, `signoff run` | met |
-| Function | bench, mutants, coverage | 12 runs pass on RTL and both netlists; mutants 30 of 30 and 20 of 20 (control); lines 98.9%, branches 95.7% | eighth route, `signoff run` | met |
-| Equivalence | routed netlist against synthesis and RTL | equiv and rtl pass (rtl: 102 of 27,952 compare points rest on random simulation; both with `scan_en` and `test_mode` at 0) | eighth route, `signoff run` | met |
+The last column gives the margin ECO (release 1.1 candidate) from its
+development run at commit 794b529: the whole `signoff run
+signoff/kurrajong_rss_margin.toml -j 3 --record` with `signoff/pending`
+empty, and the own checks of `make margin-signoff` on the same netlist
+(`runs/margin_eco.rst`, sections Results and Sign-off of release 1.1).
+Those figures are not yet from a clean checkout.
+
+| Target (requirements) | Limit | Measured, release 1.0 | Run | State | 1.1 candidate (development run at 794b529, `signoff run`) |
+|---|---|---|---|---|---|
+| Core clock at SS 0.63 V 100 C | 1.0 ns, setup uncertainty 30 ps | setup slack +12.6 ps in every mode (SS) | eighth route, `signoff run` | met | +16.6 ps (capture), +17.3 ps (func, mbist) at SS |
+| Hold at SS and FF | uncertainty 8 ps, 28 ps between clocks | worst hold slack +3.5 ps (FF, shift and capture), +4.3 ps (FF, func and mbist), +15.2 ps at SS | eighth route, `signoff run` | met | +10.2 ps at FF in every mode, +18.9 ps at SS |
+| Control clock, TCK, scan shift | 500 MHz, 50 MHz, 100 MHz | every mode met at SS, TT and FF (slack check, 84 items) | eighth route, `signoff run` | met | every mode met (slack check, 84 items) |
+| Clock trees | core and control balanced within 30 ps, clock slew 60 ps | control minus core mean arrival +10.7 ps (SS), +0.9 ps (FF); clock slew 29.8 ps at TT (76.3 ps on the sixth route) | eighth route, `signoff run` | met | clocks passes (44 items); clock slew 30.2 ps at TT |
+| Port skew | at most 50 ps at a 1 ns period | 45.0 ps at SS, 31.2 ps at TT, 24.2 ps at FF | eighth route, `signoff run` | met | clocks passes (44 items) |
+| Port budgets | ingress 400 ps, returns 450 ps, completions 500 ps, AXI4-Lite 1.0 ns, test pins 40% | constrained, sdc and slack pass | eighth route, `signoff run` | met | constrained, sdc and slack pass |
+| Slew, capacitance, fanout | Liberty limits | electrical passes in every mode and corner (worst signal slew 315 ps at SS against 320) | eighth route, `signoff run` | met, narrowly on slew | electrical passes; worst signal slew 274.1 ps at SS (85.6%), memory clock pins at most 70.1 ps |
+| Static IR per rail | 2.4% at the workload's power, 3% at 1.25 times | VDD 1.90% (13.3 mV), VSS 1.83% at 80.48 mW (TT, full load); about 2.38% at 1.25 times, scaled | eighth route, `signoff run` | met; memory power is an estimate | VDD 1.90% (13.3 mV), VSS 1.83% at 80.52 mW |
+| Power workload | the larger of full load and MBIST | full load 80.48 mW; MBIST march 72.26 mW (TT, routed netlist) | eighth route, `signoff run` and `make mbist-power` | full load is the sign-off workload | full load 80.52 mW; MBIST 72.30 mW |
+| Idle power | at most 15% of full-load cell power | 11.1% (1.250 of 11.278 mW), typical corner, routed parasitics | eighth route, `make idle-power` | met | 11.4% (1.287 of 11.322 mW) |
+| SLVT share | at most 32% of cells | 0.10% | eighth route, `make slvt-share` | met | 0.14% (88 cells) |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass; the deck ran on 57 of the die's 285 windows | eighth route, `signoff run` | met on the windows read | drc and lvs pass on the sampled windows |
+| IPv4 throughput | 1,000 cycles a thousand descriptors | 1,000 | bench run test=workload | met | 1,000 (same bench) |
+| IPv6 throughput | 288 / width cycles each | 3,000 at width 96 | bench run test=workload | met | 3,000 at width 96 |
+| Latency, accept to `cpl_valid` | at most 12 cycles | IPv4 8, IPv6 10, asserted on every uncontended descriptor | bench, all runs | met | IPv4 8, IPv6 10 |
+| Scan | 16 chains within 1%, lockups between clocks | 567 to 568 flops (0.18%), one `DLLx1`; chains traced and shifted in the routed netlist, 16 passed | eighth route, `make check-scan scan-sim` | met | chains traced and shifted in the ECO netlist, 16 passed |
+| MBIST | march on all eleven macros through the TAP, failing macro and address reported | clean run passes; a stuck bit in each macro in turn is reported with macro, address and bit (12 passed) | eighth route, `make mbist-sim` | met | 12 passed on the ECO netlist |
+| Four-state outputs | no control output unknown after reset | 11 passed | eighth route, `make xcheck-sim` | met | 11 passed |
+| Outline | about 1.3:1 at 53% starting utilization | die 186.192 x 144.180 um, core 181.872 x 139.860 um, 53.0%; die area goal 26,845 um2 | eighth route, `signoff run` goals | met; frozen | unchanged (frozen outline and placement pass) |
+| Size | about 50,000 placed cells | 62,012 placed (48,882 logic cells, 54,030 synthesized) | eighth route, `signoff run` | met | 62,092 placed (80 added, 23 resized, 0 moved) |
+| Function | bench, mutants, coverage | 12 runs pass on RTL and both netlists; mutants 30 of 30 and 20 of 20 (control); lines 98.9%, branches 95.7% | eighth route, `signoff run` | met | bench 17 of 17, gate simulation 24 of 24, mutants and coverage pass |
+| Equivalence | routed netlist against synthesis and RTL | equiv and rtl pass (rtl: 102 of 27,952 compare points rest on random simulation; both with `scan_en` and `test_mode` at 0) | eighth route, `signoff run` | met | equiv and rtl pass |
 
 Flat timing across a hierarchy does not apply, because the block is flat.
 
@@ -121,17 +138,21 @@ Open:
 
 - Incremental detailed routing on the routed database (design review
   R22). Read back from the database, routed nets show about 2,000
-  markers at the router's tile edges, which its incremental passes can't
-  clear, so the release flow's ECO stage walks the whole die in every
-  pass. The margin ECO holds the untouched nets as special wiring and
-  routes clean by the router's count, but the router checks no corner
-  spacing against special wiring, and sign-off finds ten such faults
-  (`runs/margin_eco.rst`, four attempts).
-- On release 1.0, hold at FF is +3.5 ps and setup at SS +12.6 ps, which
-  leaves little margin for a top that times the block flat, and the worst
-  signal slew at SS is 315 ps against 320 ps, at the clock-tree delay
-  buffer that drives a register file's clocks (`clock_delay_2595213`). The
-  margin ECO meets its targets for all three but is not signed off.
+  markers at the router's tile edges, already in the database that the
+  router writes itself (`6_2_detail_route.odb`), so incremental passes
+  can't end clean; four attempts are recorded in `runs/margin_eco.rst`.
+  The margin ECO therefore routes its whole placement again (1 h 42 min
+  in the router at 14 threads), and a late fix that changes cells costs a
+  whole detailed route.
+- Release 1.1 is not yet made: the margin ECO passes sign-off in the
+  development checkout, but the release steps from a clean checkout
+  (section Margin ECO) have not been run, and its drc has read only the
+  sampled windows and the seeds listed in `runs/margin_eco.rst`.
+- On the release 1.1 candidate, hold at FF is +10.24 ps in every mode,
+  just above the ECO's goal of 10 ps and below the 14 ps of its repair,
+  since the new route moved the clock wires; on release 1.0 it is +3.5 ps
+  (shift, capture) and +4.3 ps (func, mbist), with the worst signal slew
+  at SS at 315 ps against 320 ps.
 
 ## RTL freeze
 
@@ -153,9 +174,10 @@ review or a failing test.
   sign-off leaves out, and 0.9 ps more hold at FF on a scan hop whose
   capture clock passes a test clock gate; func times that hop alike in
   both.
-- A late fix that changes cells still goes through the flow and the
-  design is routed again, since the ECO stage's incremental routing has not
-  yet ended on this block (Status). From an empty build folder to the GDS
+- A late fix that changes cells still goes through a whole detailed
+  route, in the flow or as in the margin ECO, since incremental routing
+  has not ended clean on this block (Status). Timing-only fixes can be
+  made in place by threshold voltage, as the margin ECO does for setup. From an empty build folder to the GDS
   took 2 h 33 min on the eighth route, 1 h 34 min of it in detailed
   routing at 14 threads.
 - Memory power and timing rest on typical-only macro views and on the
@@ -199,7 +221,8 @@ the own checks `make check-registers check-scan scan-sim mbist-sim
 xcheck-sim slvt-share idle-power mbist-power` (each with a `-fails` twin
 that must reject its bad input), with `make clock-tree-power` for the idle
 power of the tree cells by kind. The margin ECO has `make margin` (from the
-1.0 database to `build/kurrajong_rss_margin/7_margin.odb`), `make
+1.0 database through placement, the whole detailed route, extraction and
+the threshold-voltage step to `build/kurrajong_rss_margin/7_margin.odb`), `make
 margin-final margin-gds`, `make margin-transitions` (memory clock pins
 within 100 ps and every pin within 90% of its slew limit at SS, with
 `margin-transitions-fails`, which must reject release 1.0) and `make

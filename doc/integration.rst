@@ -333,8 +333,12 @@ made from it as they stand, so ``make final gds`` must run first. Each
 view is then read back by the tool that uses it, and ``summary.txt`` lists
 the outcome for each. ``make handoff RELEASE=1.1`` builds the same views
 from the margin ECO's database into ``build/kurrajong_rss_margin/handoff``
-(after ``make margin-final margin-gds``). It has not been run, since that
-database is not signed off.
+(after ``make margin-final margin-gds``). On the release 1.1 candidate, in
+the development checkout at commit 794b529, it passed 22 of 22 read-backs
+(``runs/handoff_1.1_candidate/summary.txt``); its hold at FF is +10.24 ps
+in func, shift, capture and mbist by sign-off, though the flow's shift
+report in ``timing/`` reads +3.32 ps on ``scan_out[9]`` (see the margin
+ECO's record). Release 1.0's views remain the released ones.
 
 .. list-table::
    :header-rows: 1

@@ -377,6 +377,27 @@ same netlist. This is a development checkout whose 1.0 build was made from
 an empty build folder at commit 0e0e523 (below), not the clean checkout
 of a release run.
 
+Hand-off views of the candidate
+-------------------------------
+
+``make handoff RELEASE=1.1`` in the same development checkout, at 8
+threads beside release 1.0's detailed route, built every view from the
+ECO's database and read each back in 11 min 27 s: 22 passed, 0 failed
+(``runs/handoff_1.1_candidate/summary.txt``). The timing models agree with
+flat timing within 0.7 ps on their 15 arcs at each corner, and the
+hand-off's own drop analysis reads 0.81% on VDD and 1.28% on VSS at its
+estimate of the power.
+
+One figure there disagrees with sign-off. The flow's shift report, which
+the hand-off copies into ``timing/``, reads hold at FF of +3.32 ps on the
+path from ``u_itable.table_entry[58][7]`` to ``scan_out[9]`` "without
+scan_en", where sign-off's shift mode reads +10.24 ps. The flow's report
+releases ``scan_en`` so that the gated registers are timed in shift
+(``flow/final.tcl``), which also changes the clock of the output's
+reference; in release 1.0 the same two readings were +2.26 and +3.46 ps.
+The gap grew from 1.2 to 6.9 ps with the new route, and it was not traced
+further. Sign-off's figure is the one the ECO is judged by.
+
 Attempt 3 in sign-off
 ---------------------
 
@@ -423,6 +444,9 @@ Not done
   released design until they pass.
 - Incremental detailed routing is still missed (attempts 1 to 4). The
   cause of the tile-edge markers in the router's own output was not found.
+- The flow's shift report on the ECO reads hold at FF of +3.32 ps on
+  ``scan_out[9]``, 6.9 ps below sign-off's shift mode (section Hand-off
+  views of the candidate); the cause was not traced.
 - Hold at FF on the ECO is +10.24 ps, 0.24 ps above its goal and 3.8 ps
   below the repair's 14 ps, since the whole route moved the clock wires.
   A hold repair after routing would need routing again; none was tried.

@@ -47,8 +47,9 @@ again on the guides of its incremental global route, and then brings setup
 to 16 ps at SS by putting 23 cells from LVT into SLVT in place, with no
 wire, pin or place change. Run in the development checkout at commit
 794b529: 80 cells added, 23 resized, none moved, the whole sign-off run
-ended in SIGNOFF PASS (28 passed) with `signoff/pending` empty, and every
-own check passed on its netlist. Against release 1.0, setup at SS went
+ended in SIGNOFF PASS (28 passed) with `signoff/pending` empty, every
+own check passed on its netlist, and `make handoff RELEASE=1.1` built and
+read back every view (22 passed, `runs/handoff_1.1_candidate/summary.txt`). Against release 1.0, setup at SS went
 from +12.60 to +16.61 ps, hold at FF from +3.46 ps (shift, capture) and
 +4.33 ps (func, mbist) to +10.24 ps in every mode, the memory clock pins
 from up to 237 ps to at most 70 ps and the worst signal slew from 315 to
@@ -169,6 +170,10 @@ review or a failing test.
 - `ret_ready` can fall for single cycles while a refill and a return compete.
 - After `rst_n`, a standing MBIST request starts nothing: `MBIST_CTRL` must be
   written 0 and then 1.
+- On the release 1.1 candidate, the flow's shift report (copied into the
+  hand-off's `timing/`) reads hold at FF of +3.32 ps on `scan_out[9]`,
+  where sign-off's shift mode reads +10.24 ps; on release 1.0 the two were
+  +2.26 and +3.46 ps. The cause of the larger gap was not traced.
 - The flow's own shift report times `scan_en` into every SE pin, which the
   sign-off command holds constant. It reads the `scan_en` paths that
   sign-off leaves out, and 0.9 ps more hold at FF on a scan hop whose

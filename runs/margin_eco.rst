@@ -398,6 +398,20 @@ reference; in release 1.0 the same two readings were +2.26 and +3.46 ps.
 The gap grew from 1.2 to 6.9 ps with the new route, and it was not traced
 further. Sign-off's figure is the one the ECO is judged by.
 
+drc beyond the sample
+---------------------
+
+Each drc run reads 57 of the die's 285 windows of 10 um. On the
+candidate's GDS, ``signoff run signoff/kurrajong_rss_margin.toml --only
+drc --seed N -j 3`` ran for seeds 1 to 4, each with its own ``--out``, two
+at a time beside other runs, 13 to 14 min each. Every seed passed (3 of 3
+items). With the whole run's windows, ``scripts/drc_windows.py`` counts
+135 of 285 windows read (56, then 35, 19, 11 and 14 new by seed;
+``runs/drc_windows_1.1_candidate.txt``). Most of the 150 unread windows
+lie in the bottom five rows and in the east column of windows, which the
+draw seldom picks. Seeds 5 to 20 were not run, so no fault was
+found to compare against release 1.0.
+
 Attempt 3 in sign-off
 ---------------------
 
@@ -427,21 +441,36 @@ Release 1.0 in a clean checkout
 
 For the release of 1.1, a new clone of commit f0756a8 with an empty build
 folder and an empty ``HOME`` built release 1.0 up to global routing (48
-min), and then ran ``make signoff``. Its detailed routing was killed by the
-kernel's out-of-memory handler 55 min in, while the ECO's sign-off run
-(whose largest process took 13.5 GB) and its final reports ran beside it
-(the router holds 24 to 25.5 GB of the machine's 47). It was started
-again with nothing but checks of a few GB beside it. A sign-off run and a
-full detailed route must not share this machine.
+min), and then ran ``make signoff``. Its first detailed routing was killed
+by the kernel's out-of-memory handler 55 min in, while the ECO's sign-off
+run (whose largest process took 13.5 GB) and its final reports ran beside
+it (the router holds 24 to 25.5 GB of the machine's 47). A sign-off run
+and a full detailed route must not share this machine. Started again with
+only checks of a few GB beside it, the route ended and ``make signoff``
+went on to the whole ``signoff run signoff/kurrajong_rss.toml``, the first
+with the configuration split into shared files:
+
+.. code-block:: text
+
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS kurrajong_rss: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check compares its figures with release 1.0's in
+``runs/signoff.csv``. ``1_synth.v``, ``4_scan.v``, ``6_3_route.def``,
+``6_final.def`` and ``6_final.v`` equal the eighth route's
+(``sha256sum``); the GDS files differ in their bytes and were not compared
+further. The own checks of that ``make signoff`` had not ended at the time
+of this record.
 
 Not done
 --------
 
-- Release 1.1 is not made. The steps from a clean checkout (``make
-  margin-signoff``, the whole 1.0 sign-off run on the rebuilt database,
-  ``signoff run signoff/kurrajong_rss_margin.toml --release`` and ``make
+- Release 1.1 is not made. The remaining steps from the clean checkout
+  (``make margin-signoff``, ``signoff run signoff/kurrajong_rss_margin.toml --release`` and ``make
   handoff RELEASE=1.1``) have not run there; release 1.0 stays the
   released design until they pass.
+- drc seeds 5 to 20; 150 of 285 windows have not been read on the
+  candidate.
 - Incremental detailed routing is still missed (attempts 1 to 4). The
   cause of the tile-edge markers in the router's own output was not found.
 - The flow's shift report on the ECO reads hold at FF of +3.32 ps on

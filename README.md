@@ -60,7 +60,12 @@ Release 1.0 (commit 81ec68f) stays the released design until release 1.1
 is made from a clean checkout: `make margin-signoff`, the whole 1.0
 sign-off run on the rebuilt database, `signoff run
 signoff/kurrajong_rss_margin.toml --release` and `make handoff
-RELEASE=1.1`. None of these has been run from a clean checkout yet.
+RELEASE=1.1`. Of these, only the whole 1.0 sign-off run has been made in
+a clean checkout (commit f0756a8, empty build folder): SIGNOFF PASS, 28
+passed, with the split configuration files and its figures equal to the
+release's (`runs/margin_eco.rst`, section Release 1.0 in a clean
+checkout). On the candidate's GDS, drc passed for seeds 1 to 4 beside the
+sign-off run, and 135 of the die's 285 windows have been read.
 
 ## Targets and results
 
@@ -147,8 +152,8 @@ Open:
   whole detailed route.
 - Release 1.1 is not yet made: the margin ECO passes sign-off in the
   development checkout, but the release steps from a clean checkout
-  (section Margin ECO) have not been run, and its drc has read only the
-  sampled windows and the seeds listed in `runs/margin_eco.rst`.
+  (section Margin ECO) have not all been run, and its drc has read 135
+  of 285 windows (seeds 1 to 4; `runs/margin_eco.rst`).
 - On the release 1.1 candidate, hold at FF is +10.24 ps in every mode,
   just above the ECO's goal of 10 ps and below the 14 ps of its repair,
   since the new route moved the clock wires; on release 1.0 it is +3.5 ps

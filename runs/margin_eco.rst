@@ -141,7 +141,7 @@ A cause inside the release 1.0 flow was tested before any further
 routing. ``flow/detail_route.tcl`` writes ``6_2_detail_route.odb`` straight
 after ``detailed_route``, runs ``check_antennas`` and then writes
 ``6_3_route.odb``. OpenROAD's antenna checker can call ``odb::orderWires``,
-which rewrites a net's wire encoding, and the public OpenROAD issue
+which rewrites a net's wire encoding, and the public OpenROAD bug report
 "extract_parasitics corrupts the routing it measures: odb::orderWires()
 re-encode is not geometry-preserving" reports that call turning a clean
 route into one with hundreds of violations. If the antenna check did that
@@ -448,7 +448,7 @@ it (the router holds 24 to 25.5 GB of the machine's 47). A sign-off run
 and a full detailed route must not share this machine. Started again with
 only checks of a few GB beside it, the route ended and ``make signoff``
 went on to the whole ``signoff run signoff/kurrajong_rss.toml``, the first
-with the configuration split into shared files:
+with the configuration split into common files:
 
 .. code-block:: text
 

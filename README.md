@@ -118,7 +118,7 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 Closed: the eighth route is signed off (SIGNOFF PASS) and released as
 1.0, and the margin ECO (release 1.1 candidate) passes the whole sign-off
 run in the development checkout at commit 794b529, with `signoff/pending`
-empty; and the own checks on its routed netlist pass (register names, scan trace and shift, MBIST
+empty. The own checks on both routed netlists pass (register names, scan trace and shift, MBIST
 with injected faults, four-state outputs, SLVT share, idle power, MBIST
 power), each of which rejects its bad input (the `-fails` targets).
 

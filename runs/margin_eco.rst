@@ -459,8 +459,9 @@ The record check compares its figures with release 1.0's in
 ``runs/signoff.csv``. ``1_synth.v``, ``4_scan.v``, ``6_3_route.def``,
 ``6_final.def`` and ``6_final.v`` equal the eighth route's
 (``sha256sum``); the GDS files differ in their bytes and were not compared
-further. The own checks of that ``make signoff`` had not ended at the time
-of this record.
+further. Every own check of that ``make signoff`` passed, and it ended
+with exit status 0 (idle 11.1%, full load 80.48 mW against MBIST 72.26 mW,
+as in release 1.0).
 
 Not done
 --------

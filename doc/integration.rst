@@ -337,8 +337,15 @@ from the margin ECO's database into ``build/kurrajong_rss_margin/handoff``
 the development checkout at commit 794b529, it passed 22 of 22 read-backs
 (``runs/handoff_1.1_candidate/summary.txt``); its hold at FF is +10.24 ps
 in func, shift, capture and mbist by sign-off, though the flow's shift
-report in ``timing/`` reads +3.32 ps on ``scan_out[9]`` (see the margin
-ECO's record). Release 1.0's views remain the released ones.
+report in ``timing/`` reads +3.32 ps on ``scan_out[9]``. The difference is
+the port budgets' reference register: the mode constraints in
+``constraints/`` are written from a session with SS and FF loaded and name
+one register for both corners (``u_regs.return_event`` for the core
+clock's ports in shift), where sign-off names one per corner
+(``u_regs.cfg_borrow[137]`` at FF). An integrator who times the block's
+ports at one corner should expect port slack to move by a few picoseconds
+with the reference (see the margin ECO's record). Release 1.0's views
+remain the released ones.
 
 .. list-table::
    :header-rows: 1

@@ -391,12 +391,29 @@ estimate of the power.
 One figure there disagrees with sign-off. The flow's shift report, which
 the hand-off copies into ``timing/``, reads hold at FF of +3.32 ps on the
 path from ``u_itable.table_entry[58][7]`` to ``scan_out[9]`` "without
-scan_en", where sign-off's shift mode reads +10.24 ps. The flow's report
-releases ``scan_en`` so that the gated registers are timed in shift
-(``flow/final.tcl``), which also changes the clock of the output's
-reference; in release 1.0 the same two readings were +2.26 and +3.46 ps.
-The gap grew from 1.2 to 6.9 ps with the new route, and it was not traced
-further. Sign-off's figure is the one the ECO is judged by.
+scan_en", where sign-off's shift mode reads +10.24 ps as its worst (a
+register hop) and +26.9 ps on that port (the ``output hold`` row for
+``scan_out[9]`` in sign-off's ``timing/shift/FF/sta.tsv``). In release 1.0
+the two worst readings were +2.26 and +3.46 ps.
+
+Traced after the candidate's runs, by reading the effective constraints of
+both. The port budgets take their clock from ``at_mean_arrival`` in the
+sign-off command's SDC helper, which names as ``-reference_pin`` the
+register whose clock arrival lies nearest the mean at every corner loaded
+in the session. The flow's final report loads SS and FF in one session and
+so takes one register for both corners: ``u_regs.return_event`` for the
+core clock in shift (its FF arrival 256.5 ps against a mean of 251.0 ps in
+the same report). Sign-off times one corner a session and takes a register
+for each: ``u_regs.cfg_borrow[137]`` at FF in shift, ``cfg_borrow[197]``
+at SS, and another at TT (``effective.sdc`` of each of sign-off's timing
+folders). The output's hold is measured against a different clock pin, so
+the port's slack differs while register-to-register hold agrees. The
+hand-off's mode constraints are written from the flow's two-corner session
+and carry its choice (``u_regs.return_event`` for ``scan_out[9]``); the
+integration notes say so. Sign-off's figure is the one the ECO is judged
+by. A one-corner session script written to reproduce sign-off's port path
+found no path to the ``scan_out`` ports and was dropped; it is not part of
+the repository.
 
 drc beyond the sample
 ---------------------
@@ -475,8 +492,11 @@ Not done
 - Incremental detailed routing is still missed (attempts 1 to 4). The
   cause of the tile-edge markers in the router's own output was not found.
 - The flow's shift report on the ECO reads hold at FF of +3.32 ps on
-  ``scan_out[9]``, 6.9 ps below sign-off's shift mode (section Hand-off
-  views of the candidate); the cause was not traced.
+  ``scan_out[9]``, 6.9 ps below sign-off's worst shift hold (section
+  Hand-off views of the candidate). Traced to the port budgets' reference
+  register, which the flow's two-corner session chooses once and sign-off
+  chooses at each corner; the hand-off's constraints carry the flow's
+  choice.
 - Hold at FF on the ECO is +10.24 ps, 0.24 ps above its goal and 3.8 ps
   below the repair's 14 ps, since the whole route moved the clock wires.
   A hold repair after routing would need routing again; none was tried.

@@ -179,8 +179,14 @@ review or a failing test.
   written 0 and then 1.
 - On the release 1.1 candidate, the flow's shift report (copied into the
   hand-off's `timing/`) reads hold at FF of +3.32 ps on `scan_out[9]`,
-  where sign-off's shift mode reads +10.24 ps; on release 1.0 the two were
-  +2.26 and +3.46 ps. The cause of the larger gap was not traced.
+  where sign-off's shift mode reads +10.24 ps at worst and +26.9 ps on that
+  port; on release 1.0 the two worst were +2.26 and +3.46 ps. The port
+  budgets' reference register is chosen by clock arrival over the corners
+  loaded in a session: the flow's report loads SS and FF together and takes
+  `u_regs.return_event`, sign-off takes one register per corner
+  (`u_regs.cfg_borrow[137]` at FF in shift). The hand-off's mode
+  constraints carry the flow's choice (margin ECO record, section Hand-off
+  views of the candidate).
 - The flow's own shift report times `scan_en` into every SE pin, which the
   sign-off command holds constant. It reads the `scan_en` paths that
   sign-off leaves out, and 0.9 ps more hold at FF on a scan hop whose

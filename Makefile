@@ -369,6 +369,24 @@ margin-transitions-fails: $(REPORT_DIR)/6_final_summary.txt | $(TEST_DIR)
 	fi
 	echo "transitions rejected the release 1.0 memory clocks, as it should"
 
+# two GDSII streams of one layout: every record equal apart from the header dates
+GDS_A ?= $(STAGE_DIR)/6_final.gds
+GDS_B ?= $(ECO_DIR)/7_margin.gds
+.PHONY: gds-same gds-same-fails
+gds-same:
+	scripts/gds_same.py $(GDS_A) $(GDS_B)
+
+# gds_same must reject a stream cut off halfway and one with a coordinate moved by one unit
+gds-same-fails: | $(TEST_DIR)
+	tests/cases/gds_damage $(GDS_A) $(TEST_DIR)/gds_truncated.gds $(TEST_DIR)/gds_moved.gds
+	scripts/gds_same.py $(GDS_A) $(GDS_A)
+	for bad in truncated moved; do \
+	    status=0; scripts/gds_same.py $(GDS_A) $(TEST_DIR)/gds_$$bad.gds || status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "gds_same passed the $$bad stream (exit $$status)"; exit 1; fi; \
+	done
+	rm -f $(TEST_DIR)/gds_truncated.gds $(TEST_DIR)/gds_moved.gds
+	echo "gds_same rejected the truncated and the moved stream, as it should"
+
 # the ECO's sign-off run, then the own checks on its netlist
 margin_checks = CHECK_NETLIST=$(ECO_DIR)/7_margin.v SCAN_NETLIST=$(ECO_DIR)/7_margin.v POWER_SPEF=$(ECO_DIR)/7_margin.spef \
 	LOG_DIR=$(ECO_DIR)/logs TEST_DIR=$(ECO_DIR)/tests MBIST_CONFIG=signoff/$(TOP)_margin.toml MBIST_WORK=$(ECO_DIR)/mbist_power \

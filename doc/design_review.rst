@@ -250,8 +250,9 @@ and the test or run that covers it.
        ``NETS`` section, no net marked ordered). The margin ECO now routes
        its whole placement again on the guides of its incremental global
        route, 0 router violations in 1 h 42 min, and sign-off passes
-       routing and drc (``runs/margin_eco.rst``, attempt 6 and the
-       sign-off of release 1.1). Incremental routing stays missed, so a
+       routing and drc (``runs/margin_eco.rst``, attempt 6, and the
+       release run of 1.1 at commit bdaa7d7, which routed it again in a
+       clean clone with the same wires and verdict). Incremental routing stays missed, so a
        late fix still costs a whole detailed route
    * - R23
      - Port skew was 52.7 ps at SS against 50 ps on the free list's

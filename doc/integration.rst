@@ -105,7 +105,7 @@ ahead of the registers for their input hold.
      - 271.1, 283.5, 293.9
      - 210.2, 217.8, 224.8
 
-.. list-table:: Clock insertion delay of the release 1.1 candidate (margin ECO, development run at commit 794b529), earliest, mean and latest (ps)
+.. list-table:: Clock insertion delay of release 1.1 (margin ECO; taken on the development run at commit 794b529, whose database the release run equals), earliest, mean and latest (ps)
    :header-rows: 1
 
    * - Path
@@ -131,9 +131,10 @@ within 1.4 ps of release 1.0's, and the memories are clocked about 38 ps
 earlier at SS, since each has its own clock driver. Its hold at FF is
 +10.24 ps in every mode (sign-off), against +4.33 ps (func, mbist) and
 +3.46 ps (shift, capture) in release 1.0, and its setup at SS +16.61 ps
-(capture) and +17.27 ps (func, mbist). Release 1.0 stays the released
-design until release 1.1 is made from a clean checkout
-(``runs/margin_eco.rst``).
+(capture) and +17.27 ps (func, mbist). Release 1.1 was made from a clean
+clone at commit bdaa7d7; its routed database, netlist and DEF equal the
+development run's (``runs/margin_eco.rst``, section Release 1.1), so the
+table holds for it.
 
 Resets
 ------
@@ -333,9 +334,9 @@ made from it as they stand, so ``make final gds`` must run first. Each
 view is then read back by the tool that uses it, and ``summary.txt`` lists
 the outcome for each. ``make handoff RELEASE=1.1`` builds the same views
 from the margin ECO's database into ``build/kurrajong_rss_margin/handoff``
-(after ``make margin-final margin-gds``). On the release 1.1 candidate, in
-the development checkout at commit 794b529, it passed 22 of 22 read-backs
-(``runs/handoff_1.1_candidate/summary.txt``); its hold at FF is +10.24 ps
+(after ``make margin-final margin-gds``). In the release run of 1.1, in a
+clean clone at commit bdaa7d7, it passed 22 of 22 read-backs
+(``runs/handoff_1.1/summary.txt``); its hold at FF is +10.24 ps
 in func, shift, capture and mbist by sign-off, though the flow's shift
 report in ``timing/`` reads +3.32 ps on ``scan_out[9]``. The difference is
 the port budgets' reference register: the mode constraints in
@@ -344,8 +345,9 @@ one register for both corners (``u_regs.return_event`` for the core
 clock's ports in shift), where sign-off names one per corner
 (``u_regs.cfg_borrow[137]`` at FF). An integrator who times the block's
 ports at one corner should expect port slack to move by a few picoseconds
-with the reference (see the margin ECO's record). Release 1.0's views
-remain the released ones.
+with the reference (see the margin ECO's record). Release 1.0's views stay
+as released; release 1.1's supersede them for a top that times the block
+flat.
 
 .. list-table::
    :header-rows: 1

@@ -279,7 +279,7 @@ and drc only because each found nothing under its pending row from attempt
 3 (``nothing fails under the pending row ...: remove the row``); goals
 passed 6 of 6 (setup +16.61 ps, hold +10.24 ps). With the two rows
 removed, the whole run was made again on the same files (section Sign-off
-of release 1.1 below). The own checks on the ECO's netlist all passed:
+of the candidate below). The own checks on the ECO's netlist all passed:
 register names 9,292 of 9,292, 16 scan chains traced and shifted, MBIST
 with a fault in each macro 12 passed, four-state outputs 11 passed, SLVT
 0.14%, idle 11.4% (1.287 of 11.322 mW), full load 80.52 mW against MBIST
@@ -352,8 +352,8 @@ with a fault in each macro 12 passed, four-state outputs 11 passed, SLVT
        steps about 4 min (as in attempt 3), routing 1 h 46 min, extraction
        35 s, swaps about 70 s
 
-Sign-off of release 1.1
------------------------
+Sign-off of the candidate
+-------------------------
 
 With the two pending rows of attempt 3 removed (``signoff/pending`` empty),
 the whole run was made again on the same files of commit 794b529,
@@ -383,7 +383,8 @@ Hand-off views of the candidate
 ``make handoff RELEASE=1.1`` in the same development checkout, at 8
 threads beside release 1.0's detailed route, built every view from the
 ECO's database and read each back in 11 min 27 s: 22 passed, 0 failed
-(``runs/handoff_1.1_candidate/summary.txt``). The timing models agree with
+(its summary was replaced by the release run's, with the same lines, in
+``runs/handoff_1.1/summary.txt``). The timing models agree with
 flat timing within 0.7 ps on their 15 arcs at each corner, and the
 hand-off's own drop analysis reads 0.81% on VDD and 1.28% on VSS at its
 estimate of the power.
@@ -419,15 +420,25 @@ drc beyond the sample
 ---------------------
 
 Each drc run reads 57 of the die's 285 windows of 10 um. On the
-candidate's GDS, ``signoff run signoff/kurrajong_rss_margin.toml --only
-drc --seed N -j 3`` ran for seeds 1 to 4, each with its own ``--out``, two
-at a time beside other runs, 13 to 14 min each. Every seed passed (3 of 3
-items). With the whole run's windows, ``scripts/drc_windows.py`` counts
-135 of 285 windows read (56, then 35, 19, 11 and 14 new by seed;
-``runs/drc_windows_1.1_candidate.txt``). Most of the 150 unread windows
-lie in the bottom five rows and in the east column of windows, which the
-draw seldom picks. Seeds 5 to 20 were not run, so no fault was
-found to compare against release 1.0.
+candidate's GDS, which is the release's layout apart from header dates
+(section Release 1.1), ``signoff run signoff/kurrajong_rss_margin.toml
+--only drc --seed N`` ran for seeds 1 to 20, each with its own ``--out``,
+beside other runs: at 3 cores 13 to 15 min each (seeds 1 to 4, 10 and 13
+to 20), at one core 34 to 40 min (seeds 5 to 9, 11 and 12, beside the
+release route and sign-off). Every seed passed (3 of 3 items), so no fault
+was found to run against release 1.0.
+
+With the whole run's windows, ``scripts/drc_windows.py`` counts 182 of
+285 windows read (``runs/drc_windows_1.1.txt``): 56 from the whole run,
+then 35, 19, 11 and 14 new for seeds 1 to 4, and 13, 8, 5, 2, 1, 2, 3, 2,
+4, 2, 2, 1, 0, 0, 1 and 1 for seeds 5 to 20. The draw reached nearly
+every window it picks by seed 16. With ``--def`` the script sorts the 103
+unread windows: 44 lie at least half under a memory (all of them under
+the eight free-list RAMs along the south edge), 32 in the top row or
+the east column, which the die's edge cuts short, and 27 others, most of
+them next to the memories on the west and south. Those 103 windows have
+not been read by drc on either release; twenty seeds is the bound this
+record set, and no more were run.
 
 Attempt 3 in sign-off
 ---------------------
@@ -475,20 +486,93 @@ with the configuration split into common files:
 The record check compares its figures with release 1.0's in
 ``runs/signoff.csv``. ``1_synth.v``, ``4_scan.v``, ``6_3_route.def``,
 ``6_final.def`` and ``6_final.v`` equal the eighth route's
-(``sha256sum``); the GDS files differ in their bytes and were not compared
-further. Every own check of that ``make signoff`` passed, and it ended
+(``sha256sum``); the GDS files differ in their bytes, and are the same
+layout apart from their header dates (``scripts/gds_same.py``, run after
+the release of 1.1; section Release 1.1). Every own check of that ``make signoff`` passed, and it ended
 with exit status 0 (idle 11.1%, full load 80.48 mW against MBIST 72.26 mW,
 as in release 1.0).
 
-Not done
---------
+Release 1.1
+-----------
 
-- Release 1.1 is not made. The remaining steps from the clean checkout
-  (``make margin-signoff``, ``signoff run signoff/kurrajong_rss_margin.toml --release`` and ``make
-  handoff RELEASE=1.1``) have not run there; release 1.0 stays the
-  released design until they pass.
-- drc seeds 5 to 20; 150 of 285 windows have not been read on the
-  candidate.
+Release 1.1 was made in the clean clone of the section above, which had
+built release 1.0 from an empty build folder. The clone was moved to
+commit bdaa7d7, whose ``eco/``, ``flow/``, ``constraints/``, ``rtl/``,
+``scripts/``, ``tb/`` and ``Makefile`` equal those of commit 794b529 (the
+development run) and whose only ``signoff/`` change from 794b529 empties
+``signoff/pending``. No stage of release 1.0 ran again. Each step ran with
+an empty ``HOME``:
+
+.. list-table:: Release run, commit bdaa7d7
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - ``make margin-signoff SIGNOFF_ARGS=--record``: ECO placement
+       (``eco/margin.tcl``)
+     - 5 min 12 s
+     - 80 cells added; ``7_margin_global.odb`` equal to the development
+       run's (``sha256sum``)
+   * - the same: detailed route of the whole placement
+       (``eco/margin_route.tcl``, 14 threads)
+     - 1 h 46 min (router 1 h 45 min 33 s, beside three drc seeds at one
+       core each)
+     - 0 router violations (12,160 / 1,697 / 1,083 / 22 / 3 / 3 / 0 at
+       the end of each pass, as in the development run), 373,014 um of
+       wire, 0 antenna violations
+   * - the same: extraction, threshold-voltage step, final reports of the
+       four modes, GDS
+     - 7 min 17 s
+     - the same 23 cells to SLVT; ``7_margin_routed.odb``,
+       ``7_margin.odb``, ``7_margin.def`` and ``7_margin.v`` equal the
+       development run's (``sha256sum``)
+   * - the same: whole ``signoff run signoff/kurrajong_rss_margin.toml -j 8
+       --record``
+     - 21 min
+     - SIGNOFF PASS, 28 passed; not applicable: lock, antenna, rebuilt,
+       levels, faults, record. 157 of its 158 figures equal the
+       development run's; the RTL simulation's run time differs.
+       ``runs/signoff.csv`` was rewritten with the same values.
+   * - the same: own checks on ``7_margin.v``
+     - 13 min 44 s
+     - every one passed: register names, scan trace and shift (16),
+       MBIST with a fault in each macro (12), four-state outputs (11),
+       SLVT 0.14%, idle 11.4% (1.287 of 11.322 mW), full load 80.52 mW
+       against MBIST 72.30 mW, memory clock pins at most 70.1 ps, worst
+       pin ``_67092_/A1`` 274.1 ps (85.6%); exit status 0
+   * - ``signoff run signoff/kurrajong_rss_margin.toml --release -j 8 --out
+       build/signoff/release_1.1``
+     - 22 min 8 s
+     - SIGNOFF PASS, 29 passed (record 25 of 25); not applicable: lock,
+       antenna, rebuilt, levels, faults
+   * - ``make handoff RELEASE=1.1``
+     - 12 min 26 s
+     - 22 passed, 0 failed; every line equals the development run's
+       (``runs/handoff_1.1/summary.txt``)
+
+The whole of ``make margin-signoff`` took 2 h 33 min 44 s, with a largest
+process of 25.4 GB (the router). The release's ``7_margin.gds`` equals the
+development run's record for record apart from the dates in its library
+and structure headers (``make gds-same``, ``scripts/gds_same.py``; ``make
+gds-same-fails`` saw it reject a copy of the release GDS cut off halfway
+and one with a coordinate moved by one unit), so the drc seeds run
+on the development GDS read the release's layout. In the same way, the
+clone's ``6_final.gds`` of release 1.0 equals the eighth route's.
+
+The lock check is not applicable in a clone outside the project's folder,
+as for release 1.0, and the development checkout lies outside it too.
+``signoff run signoff/kurrajong_rss_margin.toml --only lock`` in the
+project's folder, at the same ``signoff/`` files, passed (1 of 1 items). Every figure above equals the README's 1.1 column,
+which therefore holds for the release.
+
+Open
+----
+
+- drc has read 182 of the die's 285 windows on release 1.1 (the whole run
+  and seeds 1 to 20, all passing); 103 windows, most under the memories
+  or on the top row and east column, have not been read on either
+  release.
 - Incremental detailed routing is still missed (attempts 1 to 4). The
   cause of the tile-edge markers in the router's own output was not found.
 - The flow's shift report on the ECO reads hold at FF of +3.32 ps on
@@ -497,6 +581,7 @@ Not done
   register, which the flow's two-corner session chooses once and sign-off
   chooses at each corner; the hand-off's constraints carry the flow's
   choice.
-- Hold at FF on the ECO is +10.24 ps, 0.24 ps above its goal and 3.8 ps
-  below the repair's 14 ps, since the whole route moved the clock wires.
-  A hold repair after routing would need routing again; none was tried.
+- Hold at FF on release 1.1 is +10.24 ps, 0.24 ps above its goal and
+  3.8 ps below the repair's 14 ps, since the whole route moved the clock
+  wires. A hold repair after routing would need routing again; none was
+  tried.

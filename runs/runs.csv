@@ -29,3 +29,4 @@ margin ECO attempt 4 (nets near the changed ones left ordinary; DRT-1231),96,det
 margin ECO cause test (drt::check_drc on a 20 um square of 6_2_detail_route and 6_3_route; 38 markers in each),96,check,54030,62012,181.872 x 139.860,53.0,,,,,38,,margin_eco.rst
 margin ECO attempt 6 (whole placement routed again; sign-off fails goals only on setup),96,signoff whole run,54030,62092,181.872 x 139.860,53.0,8.19,0,10.24,0,0,9253.9,margin_eco.rst
 margin ECO attempt 6 with setup by threshold voltage (23 cells to SLVT; development run at 794b529),96,signoff whole run,54030,62092,181.872 x 139.860,53.0,16.61,0,10.24,0,0,9253.9,margin_eco.rst
+release 1.1 (clean clone of bdaa7d7: make margin-signoff; signoff run --release; make handoff RELEASE=1.1),96,signoff whole run,54030,62092,181.872 x 139.860,53.0,16.61,0,10.24,0,0,9253.9,margin_eco.rst

@@ -7,6 +7,8 @@ layers, whose shapes are cut at the clip's edge. Prints each run's windows and t
 the die's grid. Exit 1 if a stream can't be read or gives no window."""
 import argparse
 import math
+import os
+import re
 import sys
 from pathlib import Path
 
@@ -38,6 +40,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("runs", nargs="+", type=Path, help="drc folders of sign-off runs")
     parser.add_argument("--die", nargs=2, type=float, default=(186.192, 144.18), metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--def", dest="def_file", type=Path,
+                        help="placed DEF: sort the unread windows by how much of each the memories cover")
     args = parser.parse_args()
 
     columns = math.ceil(args.die[0] / STEP)
@@ -63,7 +67,55 @@ def main():
     if missing:
         print("not read (column, row from the die's lower left, 10 um each): "
               + " ".join(f"{x},{y}" for x, y in missing))
+    if missing and args.def_file:
+        failed |= sort_missing(missing, args.def_file, columns, rows)
     return 1 if failed or not seen else 0
+
+
+def memory_boxes(def_file):
+    """Outlines in um of the FIXED memories in a DEF, from the SIZE of each master's LEF in $FLOW_HOME."""
+    text = def_file.read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    sizes = {}
+    boxes = []
+    for name, master, x, y, orient in re.findall(
+            r"- (\S+) (fake\S+) \+ FIXED \( (-?\d+) (-?\d+) \) (\S+)", text):
+        if master not in sizes:
+            lef = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef" / f"{master}.lef"
+            width, height = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", lef.read_text()).groups()
+            sizes[master] = (float(width), float(height))
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom = int(x) / units, int(y) / units
+        boxes.append((left, bottom, left + width, bottom + height))
+    return boxes
+
+
+def sort_missing(missing, def_file, columns, rows):
+    """Print the unread windows in three kinds: at least half under a memory, in the top row or east
+    column (cut short by the die's edge), and the rest. Returns True if the DEF gives no memory."""
+    boxes = memory_boxes(def_file)
+    if not boxes:
+        print(f"{def_file}: no FIXED memory found")
+        return True
+    kinds = {"memory": [], "edge": [], "other": []}
+    for x, y in missing:
+        left, bottom = x * STEP, y * STEP
+        covered = sum(max(0.0, min(left + STEP, box[2]) - max(left, box[0]))
+                      * max(0.0, min(bottom + STEP, box[3]) - max(bottom, box[1])) for box in boxes)
+        if covered >= STEP * STEP / 2:
+            kinds["memory"].append((x, y))
+        elif x == columns - 1 or y == rows - 1:
+            kinds["edge"].append((x, y))
+        else:
+            kinds["other"].append((x, y))
+    print(f"unread windows by kind ({len(boxes)} memories in {def_file.name}): "
+          f"{len(kinds['memory'])} at least half under a memory, "
+          f"{len(kinds['edge'])} in the top row or east column, {len(kinds['other'])} other")
+    for kind in ("memory", "edge", "other"):
+        print(f"  {kind}: " + " ".join(f"{x},{y}" for x, y in kinds[kind]))
+    return False
 
 
 if __name__ == "__main__":

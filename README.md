@@ -34,38 +34,48 @@ project's folder, where the sign-off command finds no lock to compare, so
 its lock check was not applicable; the eighth route's run passed it with
 the same `signoff/` files.
 
-## Margin ECO (release 1.1 candidate)
+## Release 1.1
 
-A scripted ECO on the release 1.0 database (`eco/`, `make margin`,
-`signoff/kurrajong_rss_margin.toml`) gives each memory clock its own driver
-and repairs hold to 14 ps at FF, for a top that times the block flat
-(`runs/margin_eco.rst`). Incremental detailed routing on the routed
-database did not end clean in four attempts, and the tile-edge markers
-behind it were found in the router's own output (`6_2_detail_route.odb`),
-not made by the antenna check. So the ECO routes its whole placement
-again on the guides of its incremental global route, and then brings setup
-to 16 ps at SS by putting 23 cells from LVT into SLVT in place, with no
-wire, pin or place change. Run in the development checkout at commit
-794b529: 80 cells added, 23 resized, none moved, the whole sign-off run
-ended in SIGNOFF PASS (28 passed) with `signoff/pending` empty, every
-own check passed on its netlist, and `make handoff RELEASE=1.1` built and
-read back every view (22 passed, `runs/handoff_1.1_candidate/summary.txt`). Against release 1.0, setup at SS went
-from +12.60 to +16.61 ps, hold at FF from +3.46 ps (shift, capture) and
-+4.33 ps (func, mbist) to +10.24 ps in every mode, the memory clock pins
-from up to 237 ps to at most 70 ps and the worst signal slew from 315 to
-274 ps at SS. Hold came out 3.8 ps below the 14 ps of the repair, since
-the new route moved the clock wires too; the ECO's goal is 10 ps.
+Release 1.1 is commit bdaa7d7: a scripted ECO on the release 1.0 database
+(`eco/`, `make margin`, `signoff/kurrajong_rss_margin.toml`) that gives
+each memory clock its own driver and repairs hold to 14 ps at FF, for a
+top that times the block flat (`runs/margin_eco.rst`). Incremental
+detailed routing on the routed database did not end clean in four
+attempts, and the tile-edge markers behind it were found in the router's
+own output (`6_2_detail_route.odb`), not made by the antenna check. So the
+ECO routes its whole placement again on the guides of its incremental
+global route, and then brings setup to 16 ps at SS by putting 23 cells
+from LVT into SLVT in place, with no wire, pin or place change. It
+changes no RTL, test bench or file of the 1.0 flow: `make signoff` still
+builds release 1.0, and `make margin-signoff` builds release 1.1 on it.
 
-Release 1.0 (commit 81ec68f) stays the released design until release 1.1
-is made from a clean checkout: `make margin-signoff`, the whole 1.0
-sign-off run on the rebuilt database, `signoff run
-signoff/kurrajong_rss_margin.toml --release` and `make handoff
-RELEASE=1.1`. Of these, only the whole 1.0 sign-off run has been made in
-a clean checkout (commit f0756a8, empty build folder): SIGNOFF PASS, 28
-passed, with the split configuration files and its figures equal to the
-release's (`runs/margin_eco.rst`, section Release 1.0 in a clean
-checkout). On the candidate's GDS, drc passed for seeds 1 to 4 beside the
-sign-off run, and 135 of the die's 285 windows have been read.
+A clean clone with an empty build folder and an empty `HOME` rebuilt
+release 1.0 at commit f0756a8 and passed its whole sign-off run with the
+split configuration files (SIGNOFF PASS, 28 passed, record 25 of 25). Moved
+to commit bdaa7d7, which changes no file of the 1.0 flow, so that no 1.0
+stage ran again, `make margin-signoff` ended in SIGNOFF PASS (28 passed) with every own
+check passing on the ECO's netlist, `signoff run
+signoff/kurrajong_rss_margin.toml --release` ended in SIGNOFF PASS (29
+passed), and `make handoff RELEASE=1.1` built and read back every view (22 passed,
+`runs/handoff_1.1/summary.txt`)
+(`runs/margin_eco.rst`, section Release 1.1). The release's databases,
+netlist and DEF equal those of the development run at commit 794b529
+(`sha256sum`), its GDS equals that run's apart from header dates
+(`scripts/gds_same.py`), and 157 of its 158 sign-off figures are the same
+(the RTL simulation's run time differs), so the 1.1 column below holds
+for the release. Nothing is listed in `signoff/pending`. As for release
+1.0, the clone lay outside the project's folder, so its lock check was
+not applicable. `signoff run signoff/kurrajong_rss_margin.toml --only
+lock` in the project's folder at the same `signoff/` files passed (1 of
+1). Against release
+1.0, setup at SS went from +12.60 to +16.61 ps, hold at FF from +3.46 ps
+(shift, capture) and +4.33 ps (func, mbist) to +10.24 ps in every mode,
+the memory clock pins from up to 237 ps to at most 70 ps and the worst
+signal slew from 315 to 274 ps at SS. Hold came out 3.8 ps below the
+14 ps of the repair, since the new route moved the clock wires too; the
+ECO's goal is 10 ps. On the release's layout, drc passed on the whole
+run and on seeds 1 to 20, which read 182 of the die's 285 windows
+(`runs/drc_windows_1.1.txt`).
 
 ## Targets and results
 
@@ -79,14 +89,13 @@ Eighth route; figures in `runs/signoff.csv`). Its verdict is SIGNOFF PASS
 not applicable), and `signoff/pending` lists nothing of release 1.0. Bench figures are from
 the same run.
 
-The last column gives the margin ECO (release 1.1 candidate) from its
-development run at commit 794b529: the whole `signoff run
-signoff/kurrajong_rss_margin.toml -j 3 --record` with `signoff/pending`
-empty, and the own checks of `make margin-signoff` on the same netlist
-(`runs/margin_eco.rst`, sections Results and Sign-off of release 1.1).
-Those figures are not yet from a clean checkout.
+The last column gives release 1.1 from its release run at commit
+bdaa7d7: the whole `signoff run signoff/kurrajong_rss_margin.toml -j 8
+--record` of `make margin-signoff` in the clean clone, and its own checks
+on the same netlist (`runs/margin_eco.rst`, sections Results and Release
+1.1). The development run at commit 794b529 gave the same figures.
 
-| Target (requirements) | Limit | Measured, release 1.0 | Run | State | 1.1 candidate (development run at 794b529, `signoff run`) |
+| Target (requirements) | Limit | Measured, release 1.0 | Run | State | Release 1.1 (release run at bdaa7d7, `signoff run`) |
 |---|---|---|---|---|---|
 | Core clock at SS 0.63 V 100 C | 1.0 ns, setup uncertainty 30 ps | setup slack +12.6 ps in every mode (SS) | eighth route, `signoff run` | met | +16.6 ps (capture), +17.3 ps (func, mbist) at SS |
 | Hold at SS and FF | uncertainty 8 ps, 28 ps between clocks | worst hold slack +3.5 ps (FF, shift and capture), +4.3 ps (FF, func and mbist), +15.2 ps at SS | eighth route, `signoff run` | met | +10.2 ps at FF in every mode, +18.9 ps at SS |
@@ -116,9 +125,9 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 ## Status
 
 Closed: the eighth route is signed off (SIGNOFF PASS) and released as
-1.0, and the margin ECO (release 1.1 candidate) passes the whole sign-off
-run in the development checkout at commit 794b529, with `signoff/pending`
-empty. The own checks on both routed netlists pass (register names, scan trace and shift, MBIST
+1.0, and the margin ECO is signed off (SIGNOFF PASS, `--release` too) and
+released as 1.1 from a clean clone at commit bdaa7d7, with
+`signoff/pending` empty. The own checks on both routed netlists pass (register names, scan trace and shift, MBIST
 with injected faults, four-state outputs, SLVT share, idle power, MBIST
 power), each of which rejects its bad input (the `-fails` targets).
 
@@ -152,11 +161,12 @@ Open:
   The margin ECO therefore routes its whole placement again (1 h 42 min
   in the router at 14 threads), and a late fix that changes cells costs a
   whole detailed route.
-- Release 1.1 is not yet made: the margin ECO passes sign-off in the
-  development checkout, but the release steps from a clean checkout
-  (section Margin ECO) have not all been run, and its drc has read 135
-  of 285 windows (seeds 1 to 4; `runs/margin_eco.rst`).
-- On the release 1.1 candidate, hold at FF is +10.24 ps in every mode,
+- drc reads a sample of windows in each run. On release 1.1's layout,
+  drc passed on the whole run and on seeds 1 to 20, which read 182 of
+  the die's 285 windows; the other 103, most under the memories or on
+  the top row and east column, have not been read on either release
+  (`runs/margin_eco.rst`, section drc beyond the sample).
+- On release 1.1, hold at FF is +10.24 ps in every mode,
   just above the ECO's goal of 10 ps and below the 14 ps of its repair,
   since the new route moved the clock wires; on release 1.0 it is +3.5 ps
   (shift, capture) and +4.3 ps (func, mbist), with the worst signal slew
@@ -177,7 +187,7 @@ review or a failing test.
 - `ret_ready` can fall for single cycles while a refill and a return compete.
 - After `rst_n`, a standing MBIST request starts nothing: `MBIST_CTRL` must be
   written 0 and then 1.
-- On the release 1.1 candidate, the flow's shift report (copied into the
+- On release 1.1, the flow's shift report (copied into the
   hand-off's `timing/`) reads hold at FF of +3.32 ps on `scan_out[9]`,
   where sign-off's shift mode reads +10.24 ps at worst and +26.9 ps on that
   port; on release 1.0 the two worst were +2.26 and +3.46 ps. The port
@@ -245,7 +255,7 @@ margin-final margin-gds`, `make margin-transitions` (memory clock pins
 within 100 ps and every pin within 90% of its slew limit at SS, with
 `margin-transitions-fails`, which must reject release 1.0) and `make
 margin-signoff` (its sign-off run and every own check on its netlist);
-`make handoff RELEASE=1.1` builds the views from its database. `make signoff` rebuilds everything to the
+`make handoff RELEASE=1.1` builds the views from its database. `make gds-same` compares two GDS streams record by record apart from their header dates (`GDS_A`, `GDS_B`; 1.0 and 1.1 by default), and `make gds-same-fails` must see it reject a truncated stream and one with a coordinate moved. `make signoff` rebuilds everything to the
 GDS and runs the sign-off command and the own checks. `make handoff` builds
 the views for chip integration from the final database and reads each one
 back (Kurrajong-RSS integration notes, section Hand-off views).
@@ -272,7 +282,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `constraints/` | SDC for the modes `func`, `shift`, `capture` and `mbist` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `eco/` | The margin ECO on the release 1.0 database |
-| `scripts/` | Own checks: floorplan and scan targets, scan trace and shift, MBIST, four-state, SLVT share, idle and MBIST power |
+| `scripts/` | Own checks: floorplan and scan targets, scan trace and shift, MBIST, four-state, SLVT share, idle and MBIST power; record tools such as the GDS comparison and the drc window count |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, units, integration notes, design review |
 | `runs/` | Run table, records, worst paths of each mode, and hand-off records (scan chain definitions, scan shift and MBIST simulation logs) |

@@ -5,7 +5,9 @@ SHELL := /bin/bash
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TMPDIR ?= /tmp
 
-design = $(shell python3 -c 'import json; v = json.load(open("design.json"))["$(1)"]; print(v if isinstance(v, str) else " ".join(v))')
+# a speed grade's design description names its RTL, which may hold copies patched for the grade
+DESIGN_JSON = $(if $(GRADE),designs/kurrajong_rss_$(GRADE).json,design.json)
+design = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(v if isinstance(v, str) else " ".join(v))')
 
 export TOP ?= $(call design,top)
 export RTL_FILES ?= $(call design,files)
@@ -43,6 +45,9 @@ grade_run = GRADE_STAGE=$(1) SDC_DIR=$(SDC_DIR) $(OPENROAD) -threads $(2) flow/g
 # and leaves 10 ps at FF, and each memory clock gets a driver of its own for 70 ps at SS.
 export GRT_HOLD_MARGIN ?= 26
 export GRT_MEMORY_SLEW ?= 70
+# setup is repaired once more after hold, since the hold buffers of the 26 ps margin land on credit
+# paths near setup
+export GRT_SETUP_AFTER_HOLD ?= 1
 # Registers that only capture from input ports are delayed to the core mean at least (within the
 # sign-off port skew of 5% of the period), which gives the completion ready paths back the time that
 # an early capture clock takes from their 409 ps.
@@ -81,11 +86,43 @@ FORCE:
 # synthesis
 synth: $(STAGE_DIR)/1_synth.v
 
-$(STAMP_DIR)/1_synth: flow/synth.tcl design.json $(RTL_FILES) FORCE
+$(STAMP_DIR)/1_synth: flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) FORCE
 	@$(call stamp,HASH_WIDTH=$(HASH_WIDTH) CLOCK_PERIOD=$(CLOCK_PERIOD))
 
 $(STAGE_DIR)/1_synth.v: $(STAMP_DIR)/1_synth | $(STAGE_DIR) $(REPORT_DIR) $(LOG_DIR)
 	$(YOSYS) -q -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl
+
+# A speed grade's patched RTL: designs/LEVEL/NAME.patch applied to a copy of rtl/NAME.sv in the grade's
+# build folder, which the grade's design description names (with the default BUILD); rtl/ stays as
+# releases 1.0 and 1.1 read it.
+ifneq ($(GRADE),)
+$(STAGE_DIR)/rtl/%.sv: rtl/%.sv designs/$(LEVEL)/%.patch
+	mkdir -p $(@D)
+	patch -s -o - $< designs/$(LEVEL)/$*.patch > $@.new
+	mv $@.new $@
+
+# the patched completion stage against rtl/ by sequential equivalence (scripts/grade_rtl_equiv.tcl)
+GRADE_RTL = $(filter $(STAGE_DIR)/rtl/%,$(RTL_FILES))
+.PHONY: grade-rtl-equiv grade-rtl-equiv-fails
+grade-rtl-equiv: $(STAGE_DIR)/rtl/rss_cpl_stage.sv | $(LOG_DIR)
+	GOLD_FILE=rtl/rss_cpl_stage.sv GATE_FILE=$< MODELS=tests/grade/equiv_models.v \
+	    $(YOSYS) -q -l $(LOG_DIR)/grade_rtl_equiv.log -c scripts/grade_rtl_equiv.tcl
+
+# the proof must fail on a copy whose select drops its top bit, the write pointer's carry (the first
+# form of the patch), and on one that swaps the taken and the held state
+grade-rtl-equiv-fails: $(STAGE_DIR)/rtl/rss_cpl_stage.sv | $(TEST_DIR)
+	sed 's/NEXT_WIDTH = 27;/NEXT_WIDTH = 26;/' $< > $(TEST_DIR)/cpl_stage_narrow.sv
+	sed 's/\.taken (next_case\[1\]),/.taken (next_case[0]),/; s/\.held  (next_case\[0\])/.held  (next_case[1])/' $< \
+	    > $(TEST_DIR)/cpl_stage_swapped.sv
+	for bad in narrow swapped; do \
+	    if cmp -s $< $(TEST_DIR)/cpl_stage_$$bad.sv; then echo "the $$bad copy equals the patched stage"; exit 1; fi; \
+	    status=0; GOLD_FILE=rtl/rss_cpl_stage.sv GATE_FILE=$(TEST_DIR)/cpl_stage_$$bad.sv MODELS=tests/grade/equiv_models.v \
+	        $(YOSYS) -q -l $(TEST_DIR)/grade_rtl_equiv_$$bad.log -c scripts/grade_rtl_equiv.tcl || status=$$?; \
+	    if [ $$status -ne 1 ] || ! grep -q 'unproven' $(TEST_DIR)/grade_rtl_equiv_$$bad.log; then \
+	        echo "grade_rtl_equiv passed the $$bad copy (exit $$status)"; exit 1; fi; \
+	done
+	echo "grade_rtl_equiv rejected the narrow and the swapped copy, as it should"
+endif
 
 # floorplan: outline, memories, pins, taps and power grid
 floorplan: $(STAGE_DIR)/2_floorplan.odb
@@ -143,7 +180,7 @@ $(STAGE_DIR)/5_cts.odb: $(STAMP_DIR)/5_cts
 global_route: $(STAGE_DIR)/6_1_global_route.odb
 
 $(STAMP_DIR)/6_1_global_route: flow/global_route.tcl flow/split.tcl flow/clock_split.tcl flow/kit.tcl flow/reports.tcl $(SDC_DIR)/flow.sdc $(SDC_DIR)/$(TOP).sdc $(GRADE_FILES) $(if $(GRADE),flow/memory_clock.tcl) $(STAGE_DIR)/5_cts.odb FORCE
-	@$(call stamp,GRT_CLOCK_SLEW=$(GRT_CLOCK_SLEW)$(if $(GRADE), GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) GRT_MEMORY_SLEW=$(GRT_MEMORY_SLEW)))
+	@$(call stamp,GRT_CLOCK_SLEW=$(GRT_CLOCK_SLEW)$(if $(GRADE), GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) GRT_MEMORY_SLEW=$(GRT_MEMORY_SLEW) GRT_SETUP_AFTER_HOLD=$(GRT_SETUP_AFTER_HOLD)))
 
 $(STAGE_DIR)/6_1_global_route.odb: $(STAMP_DIR)/6_1_global_route
 	$(call run_openroad,flow/split.tcl,5_1_clock_split)
@@ -321,7 +358,7 @@ handoff-fails: | $(TEST_DIR)
 	echo "handoff_lef and handoff_model rejected the damaged views, as they should"
 
 # every level from its sources to the stream, then the sign-off command and the project's own checks
-OWN_CHECKS ?= check-registers check-scan scan-sim mbist-sim xcheck-sim slvt-share idle-power mbist-power $(if $(GRADE),transitions)
+OWN_CHECKS ?= check-registers check-scan scan-sim mbist-sim xcheck-sim slvt-share idle-power mbist-power $(if $(GRADE),transitions grade-rtl-equiv)
 signoff: gds final
 	status=0; \
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) || status=1; \

@@ -14,7 +14,7 @@
     "rtl/rss_group_cache.sv",
     "rtl/rss_freelist.sv",
     "rtl/rss_ring_writer.sv",
-    "rtl/rss_cpl_stage.sv",
+    "build/kurrajong_rss_1100mhz/rtl/rss_cpl_stage.sv",
     "rtl/rss_regs.sv",
     "rtl/rss_axil_slave.sv",
     "rtl/rss_tap.sv",

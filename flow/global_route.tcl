@@ -43,6 +43,15 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN)] ? $::env(GRT_HOLD_MARGIN) : 16}]
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+
+# setup repair again after hold (the speed grade, GRT_SETUP_AFTER_HOLD)
+# Hold repair may buffer a driver whose other loads lie on a path near setup, as on the credit
+# paths at 909 ps. Buffer removal is left out, so that the hold buffers stay.
+if {[info exists ::env(GRT_SETUP_AFTER_HOLD)]} {
+    estimate_parasitics -global_routing
+    puts [slack_summary]
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt

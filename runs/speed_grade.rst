@@ -361,3 +361,47 @@ checkout rebuilt release 1.0's tree and global route first (their stamps
 follow the changed stage scripts) and was stopped in detailed routing;
 the tree stage wrote the same ``5_cts.odb`` there too, and the global
 route a third byte pattern with the same DEF and guides.
+
+The bench at 909 ps
+-------------------
+
+``signoff run signoff/kurrajong_rss_1100mhz.toml --only design,bench``
+runs the locked bench with ``+period_ns=0.909``. Eleven runs pass; the
+random run fails, on release 1.0's RTL and on the grade's patched RTL
+alike, with the same line:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 12229: descriptor accepted at cycle 12218, tag 8ddd0fa2: reason 0, but group 14 is over credit (holds 7, quota 7, borrow 11, pool 152, low mark 139);
+   4800 descriptors checked: 4383 delivered, 417 over credit, 0 without buffer, 7 latencies checked
+
+The run was traced with a probe module bound into the block (bench,
+model and RTL unchanged). A ``LOW_WM`` write (373, the old value 139)
+had its data presented at cycle 12217 and its address at 12219; the
+descriptor was accepted at 12218; ``cfg_low_wm`` took the new value at
+12223 and the credit decision at 12224 used it (pool 184 below 373, so
+the group may borrow, and the descriptor was delivered). The interface
+document's concurrency rule, and the reference model with it, give a
+descriptor accepted before the write's address and data were both
+presented the old value, under which the group is over credit. An IPv4
+descriptor reaches the credit decision six cycles after acceptance (IPv6
+eight) and a quota, borrow or low-mark write acts about four cycles after
+it is presented, so a write presented up to two cycles after an IPv4
+acceptance (four after IPv6) overtakes the descriptor. All of this is in
+cycles; the period changes only the stimulus, since the TAP accesses at
+start-up are timed in nanoseconds and every later random draw shifts with
+them. Seed 7 passes at 1.0 and 0.9 ns and fails at 0.95, 0.92 and
+0.909 ns.
+
+The random test was also run with seeds 1 to 200 on release 1.0's RTL
+(the sign-off command's Verilator build, ``+seed=N``): 154 pass at
+1.0 ns and 152 at 0.909 ns. Of the 46 failures at 1.0 ns, 7 are this
+credit case (seed 184: a ``LOW_WM`` write presented one cycle after the
+acceptance) and the others report a hash that matches neither the old
+nor the new key. One of those (seed 7 at 0.95 ns) had a ``KEY6`` write
+presented four cycles before an IPv6 acceptance; it looks like a key
+write that lands between the hash stage's slices, which the model does
+not allow for, and was not traced further. Releases 1.0 and 1.1 carry
+the same RTL, so both behaviours are open for every release: the
+release bench passed with seed 7 at 1.0 ns by chance. The grade's miss
+stands in ``signoff/pending``.

@@ -52,6 +52,10 @@ export GRT_SETUP_AFTER_HOLD ?= 1
 # sign-off port skew of 5% of the period), which gives the completion ready paths back the time that
 # an early capture clock takes from their 409 ps.
 export CTS_PORT_INPUT_EARLY ?= 0
+# In the tree stage, the last buffer of a replaced delay chain is sized for its loads, and no clock
+# pin moves up onto a net that already has 24 pins.
+export CTS_CHAIN_TAIL_SIZED ?= 1
+export CTS_HOP_MAX_PINS ?= 24
 endif
 
 BUILD ?= build
@@ -171,7 +175,7 @@ $(STAGE_DIR)/4_scan.odb: $(STAMP_DIR)/4_scan
 cts: $(STAGE_DIR)/5_cts.odb
 
 $(STAMP_DIR)/5_cts: flow/cts.tcl flow/kit.tcl flow/reports.tcl $(SDC_DIR)/flow.sdc $(SDC_DIR)/$(TOP).sdc $(GRADE_FILES) $(STAGE_DIR)/4_scan.odb FORCE
-	@$(call stamp,$(if $(GRADE),CTS_PORT_INPUT_EARLY=$(CTS_PORT_INPUT_EARLY)))
+	@$(call stamp,$(if $(GRADE),CTS_PORT_INPUT_EARLY=$(CTS_PORT_INPUT_EARLY) CTS_CHAIN_TAIL_SIZED=$(CTS_CHAIN_TAIL_SIZED) CTS_HOP_MAX_PINS=$(CTS_HOP_MAX_PINS)))
 
 $(STAGE_DIR)/5_cts.odb: $(STAMP_DIR)/5_cts
 	$(call run_openroad,flow/cts.tcl,5_cts)

@@ -253,6 +253,11 @@ for {set pass 0} {[llength [set chains [delay_chains]]] && $pass < 8} {incr pass
             set tail [driver_of [lindex $loads 0]]
             if {[string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
                 $tail swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+            } elseif {[info exists ::env(CTS_CHAIN_TAIL_SIZED)] && [llength $loads] > 2} {
+                # the speed grade: a BUFx2 on ten gates and registers gave a 227 ps edge, and its branch
+                # came 72 ps late
+                set pins [llength $loads]
+                $tail swapMaster [[ord::get_db] findMaster [expr {$pins <= 6 ? "BUFx4f_ASAP7_75t_L" : $pins <= 12 ? "BUFx6f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
             }
         }
     }
@@ -410,7 +415,23 @@ for {set round 0} {$round < 8} {incr round} {
         puts [format "port round %d: %d nets of input capture registers delayed" $round [dict size $early_inputs]]
     }
     if {![llength $late] && ![dict size $early] && ![dict size $early_inputs]} break
+    # CTS_HOP_MAX_PINS (the speed grade) bounds the pins on the net above a moved register: moved up
+    # one by one, the 128 return-slot registers of one attempt landed on a single clock gate's output
+    # (460 ps slew). A register that would pass the bound moves its clock gate up instead, once a round.
+    set gates_moved {}
     foreach iterm $late {
+        if {[info exists ::env(CTS_HOP_MAX_PINS)]} {
+            set upper [[[driver_of $iterm] findITerm A] getNet]
+            if {[llength [$upper getITerms]] >= $::env(CTS_HOP_MAX_PINS)} {
+                set gate [nearest_gate $iterm]
+                if {$gate ne "" && [lsearch -exact $gates_moved $gate] < 0 && [hop_gain [clock_input $gate]] > 0} {
+                    lappend gates_moved $gate
+                    hop_up [clock_input $gate]
+                    incr port_hops
+                }
+                continue
+            }
+        }
         hop_up $iterm
         incr port_hops
     }

@@ -362,6 +362,93 @@ follow the changed stage scripts) and was stopped in detailed routing;
 the tree stage wrote the same ``5_cts.odb`` there too, and the global
 route a third byte pattern with the same DEF and guides.
 
+
+Attempt 4: completion ready as a late select
+--------------------------------------------
+
+The three attempts above leave the completion ready paths at -26 to
+-37 ps with every cell SLVT, so the grade's build takes an RTL change,
+with this record as its reason. ``designs/kurrajong_rss_1100mhz/rss_cpl_stage.patch``
+is applied by the Makefile to a copy of ``rtl/rss_cpl_stage.sv`` in the
+grade's build folder (``build/kurrajong_rss_1100mhz/rtl/``), which the
+grade's design description names in its place; ``rtl/`` and releases 1.0
+and 1.1 are untouched. In the patched stage every register that
+``cpl_ready`` steers (write pointer, stored count, tail, read issue,
+skid count, ``cpl_valid``, release, and the load enables of the skid,
+output and sequence registers) has its next state computed twice from
+registered state, for a held and for a taken output, and
+``rss_cpl_ready_select``, a module of its own, chooses between them. The
+flow keeps the hierarchy through ABC, so the select maps apart (27
+``AND2x2``, 27 ``AO21x1``, 5 ``BUFx2``, one inverter) and ``cpl_ready``
+passes two gates to each register or clock-gate enable. The credit
+decision is not touched.
+
+``make grade-rtl-equiv GRADE=1100mhz`` proves the patched stage
+sequentially equivalent to ``rtl/rss_cpl_stage.sv`` (``scripts/grade_rtl_equiv.tcl``,
+Yosys ``equiv_simple`` and ``equiv_induct`` over five cycles, registers
+paired by name, with stand-ins for the clock gate and the register file
+that ``tests/grade/equiv_models.v`` describes); the register file's
+contents are not modelled, so the memory behaviour rests on the locked
+bench. The first form of the patch had a select one bit narrow, which
+dropped the write pointer's top bit, and the proof failed on it with two
+unproven pairs (``write_pointer[6]`` and the macro's write address);
+``make grade-rtl-equiv-fails`` keeps that copy and one with the two cases
+swapped as its bad inputs. The locked bench on the patched RTL gives the
+same result as on release 1.0's (see the next section).
+
+Synthesis at 909 ps: 54,184 cells (release 1.0 netlist 54,041). On the
+placement's ideal clocks repair went from -80.6 ps to +0.1 ps.
+
+The first tree stage on it ended at -67.9 ps at SS with 884 hold buffers
+from its repair. Timed one corner a session on placement estimates, all
+84 failing endpoints were the return-slot registers of ``u_freelist``,
+from ``ret_data``, seven cells deep, six of them hold buffers:
+
+.. code-block:: text
+
+   port round 0: from -20.9 to 72.4 ps about the mean of 473.3 ps, 128 moved up, 0 nets delayed, 0 late that can't move
+   port round 2: from -20.4 to 210.2 ps about the mean of 475.7 ps, 0 moved up, 0 nets delayed, 128 late that can't move
+   10   34.59  227.61   89.67 1268.29 ^ clock_pad_1456497/Y (BUFx2_ASAP7_75t_L)
+   64   37.71  461.81  258.62 1526.91 ^ _63636_/GCLK (ICGx1_ASAP7_75t_L)
+
+The tree stage's replacement of delay chains ends each chain in a
+``BUFx2`` unless it drives a tree buffer; here one drove ten gates and
+registers with a 227 ps edge, so the return-slot branch came 72 ps late.
+The port pass then moved its 128 registers up one buffer at a time,
+until 64 of them hung on the clock gate's own output. Two settings of the
+grade's tree stage, off for releases 1.0 and 1.1, now stop both steps:
+``CTS_CHAIN_TAIL_SIZED`` sizes a chain's last buffer for its loads
+(``BUFx4f`` up to six, ``BUFx6f`` up to twelve, ``BUFx8`` above), and
+``CTS_HOP_MAX_PINS=24`` moves no clock pin up onto a net that already
+has 24 pins. A first form checked the bound when it chose the moves of a
+round, before any was made, and gave the same 211 ps; it was stopped at
+the port pass. The bound is now checked at each move, and a register that
+would pass it moves its clock gate up one buffer instead (once a round).
+The tree stage then printed:
+
+.. code-block:: text
+
+   port round 0: from -19.9 to 73.3 ps about the mean of 472.4 ps, 128 moved up, 0 nets delayed, 0 late that can't move
+   port round 3: from -22.5 to 24.1 ps about the mean of 474.2 ps, 0 moved up, 0 nets delayed, 0 late that can't move
+   port round 5: from -19.1 to 24.0 ps about the mean of 474.3 ps, 0 moved up, 0 nets delayed, 0 late that can't move
+   [INFO RSZ-0032] Inserted 1807 hold buffers.
+   ss  setup WNS    10.27 ps  TNS       0.00 ps  hold WNS     5.14 ps
+   ff  setup WNS   151.92 ps  TNS       0.00 ps  hold WNS     0.05 ps
+   SLVT cells 400 of 58735 (0.68%)
+
+Setup at SS after the tree is +10.3 ps (attempt 1: -22.6 ps), with no
+completion ready path among the worst (15 min 25 s at 8 threads).
+
+``flow/cts.tcl`` changed again for these two settings, so release 1.0's
+tree stage was run once more from its ``4_scan.odb`` with the final
+script, as before: ``5_cts.odb`` came out as
+``2d9cf1705c90477a3cca7511b1a21d5ce0cb08cf291a63c4eab5ab28852b9f01``,
+release 1.0's file. The global-route stage with the setup repair after
+hold (off without ``GRADE``) was run again from release 1.0's tree too:
+``5_1_clock_split.odb`` equals release 1.0's (``50c394e8...``),
+``6_1_global_route.odb`` is a fourth byte pattern (``7b920a87...``), and
+its DEF and routing guides equal release 1.0's byte for byte.
+
 The bench at 909 ps
 -------------------
 

@@ -222,6 +222,17 @@ review or a failing test.
 
 ## Known weaknesses
 
+- A `QUOTA`, `BORROW` or `LOW_WM` write presented up to two cycles after
+  an IPv4 descriptor is accepted (four after an IPv6 one) reaches that
+  descriptor's credit decision, where the interface document's
+  concurrency rule gives it the old value. The bench's random run fails
+  on it at the speed grade's 909 ps (seed 7) and at 1.0 ns with seed 184;
+  with seeds 1 to 200 at 1.0 ns, 46 runs fail, 7 of them this way and
+  the others on a hash that matches neither the old nor the new key
+  while a key write is in progress, which has not been traced. The
+  release bench passes with seed 7 at 1.0 ns. Both are open for every
+  release, since the RTL is frozen and the bench locked
+  (`runs/speed_grade.rst`, section The bench at 909 ps).
 - `ret_ready` can fall for single cycles while a refill and a return compete.
 - After `rst_n`, a standing MBIST request starts nothing: `MBIST_CTRL` must be
   written 0 and then 1.

@@ -449,6 +449,32 @@ hold (off without ``GRADE``) was run again from release 1.0's tree too:
 ``6_1_global_route.odb`` is a fourth byte pattern (``7b920a87...``), and
 its DEF and routing guides equal release 1.0's byte for byte.
 
+
+Global route, setup repaired again after hold (``GRT_SETUP_AFTER_HOLD``,
+26 ps hold margin), 8 threads, 24 min 43 s; no overflow (total 0 on
+every layer, 21.9% of the resources used). The stage's lines:
+
+.. code-block:: text
+
+   ss  setup WNS   -23.85 ps  TNS    -664.17 ps  hold WNS    -7.89 ps   (before repair)
+   [INFO RSZ-0094] Found 174 endpoints with setup violations.
+   [INFO RSZ-0046] Found 8173 endpoints with hold violations.
+   ss  setup WNS     3.93 ps  TNS       0.00 ps  hold WNS    27.31 ps   (after hold repair)
+   ff  setup WNS   133.09 ps  TNS       0.00 ps  hold WNS    26.00 ps
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.             (setup again, margin 5 ps)
+   ss  setup WNS   -11.22 ps  TNS     -34.65 ps  hold WNS    29.54 ps   (after legalisation and incremental routing)
+   ff  setup WNS   132.99 ps  TNS       0.00 ps  hold WNS    25.40 ps
+   SLVT cells 500 of 66405 (0.75%)
+
+A second global route from the same tree, at a 20 ps hold margin (7
+threads, beside it, in a scratch folder with the same scripts), ended at
+-6.57 ps (TNS -18.12 ps) at SS and +18.24 ps hold at FF, with 65,023
+cells. The credit paths that the 26 ps margin broke in attempt 1 are no
+longer among the failing ones at either margin, so the flow keeps 26 ps,
+which leaves more room for the 10 ps hold goal at FF. At -11.2 ps
+(1.2% of 909 ps) with no overflow, the database went to detailed
+routing, at 14 threads.
+
 The bench at 909 ps
 -------------------
 

@@ -297,3 +297,33 @@ and the test or run that covers it.
        Releases 1.0 and 1.1 keep their hand-off as released
      - ``make handoff RELEASE=1.2``, its port timing set against the
        sign-off run's per corner (``runs/speed_grade.rst``)
+   * - R26
+     - In the speed grade's first tree on the patched RTL, a replaced
+       delay chain ended in a ``BUFx2`` that drove ten gates and
+       registers with a 227 ps edge, so the return-slot branch came
+       72 ps late, and the port pass then moved its 128 registers up one
+       buffer at a time until 64 of them hung on a clock gate's output
+       (460 ps slew, -67.9 ps at SS after the tree). R24 had the same
+       cause one level up
+     - serious
+     - For the speed grade, a replaced chain's last buffer is sized for
+       its loads (``CTS_CHAIN_TAIL_SIZED``) and no register moves up
+       onto a net that has 24 pins; its clock gate moves up instead
+       (``CTS_HOP_MAX_PINS``). Releases 1.0 and 1.1 keep their tree
+       stage, which writes the same ``5_cts.odb``
+     - the grade's tree stage: port registers from -19.1 to +24.0 ps
+       about the mean, setup +10.3 ps at SS (``runs/speed_grade.rst``)
+   * - R27
+     - A ``QUOTA``, ``BORROW`` or ``LOW_WM`` write presented up to two
+       cycles after a descriptor is accepted reaches that descriptor's
+       credit decision, against the interface document's concurrency
+       rule. The bench's random run with seed 7 passes at 1.0 ns by
+       chance and fails at 909 ps; with seeds 1 to 200 at 1.0 ns, 46
+       runs fail, 7 of them this way and the rest on a hash during a key
+       write, not yet traced
+     - serious
+     - Open. The RTL is frozen and the bench locked; the fix is either the
+       credit configuration delayed by the acceptance-to-decision
+       pipeline or the rule restated, for every release
+     - the grade's bench, its coverage, mutants and gate simulation stay
+       open in ``signoff/pending`` (``runs/speed_grade.rst``)

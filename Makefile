@@ -52,6 +52,8 @@ export GRT_SETUP_AFTER_HOLD ?= 1
 # sign-off port skew of 5% of the period), which gives the completion ready paths back the time that
 # an early capture clock takes from their 409 ps.
 export CTS_PORT_INPUT_EARLY ?= 0
+# The ECO stage makes threshold-voltage swaps in place, without routing their nets again.
+export ECO_VT_IN_PLACE ?= 1
 # In the tree stage, the last buffer of a replaced delay chain is sized for its loads, and no clock
 # pin moves up onto a net that already has 24 pins.
 export CTS_CHAIN_TAIL_SIZED ?= 1
@@ -220,7 +222,7 @@ $(STAGE_DIR)/6_3_route.spef: $(STAGE_DIR)/6_3_route.odb flow/extract.tcl
 	$(call run_openroad,flow/extract.tcl,6_3_extract)
 
 $(STAMP_DIR)/6_eco: flow/eco.tcl flow/clock_split.tcl flow/kit.tcl flow/reports.tcl $(SDC_DIR)/flow.sdc $(SDC_DIR)/$(TOP).sdc $(GRADE_FILES) $(STAGE_DIR)/6_3_route.odb $(ECO_SPEF) FORCE
-	@$(call stamp,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPEF=$(ECO_SPEF))
+	@$(call stamp,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPEF=$(ECO_SPEF)$(if $(GRADE), ECO_VT_IN_PLACE=$(ECO_VT_IN_PLACE)))
 
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.def &: $(STAMP_DIR)/6_eco
 	$(call run_openroad,flow/eco.tcl,6_3_eco)

@@ -95,6 +95,25 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $masters] + [llength $added] - [llength [$block getInsts]]}]
 puts "eco: [llength $added] cells added, [llength $resized] resized, $removed removed"
 
+# threshold-voltage swaps in place (ECO_VT_IN_PLACE, the speed grade)
+# An LVT and an SLVT cell of one name differ only in implant layers, so a swap keeps every pin and
+# wire and needs no routing. Incremental routing has not ended clean on this block.
+set in_place {}
+if {[info exists ::env(ECO_VT_IN_PLACE)]} {
+    set others {}
+    foreach inst $resized {
+        set before [dict get $masters [$inst getName]]
+        set after [[$inst getMaster] getName]
+        if {[string map {_75t_SL _75t_L} $before] eq [string map {_75t_SL _75t_L} $after]} {
+            lappend in_place $inst
+        } else {
+            lappend others $inst
+        }
+    }
+    set resized $others
+    puts "eco: [llength $in_place] of the resized cells changed threshold voltage only, in place"
+}
+
 # nets to route again: new nets, nets whose pins changed, and every net on a new or resized cell
 set pins_after [net_pins $block]
 set reroute {}
@@ -113,6 +132,19 @@ foreach inst [concat $added $resized] {
 }
 set reroute [lsort -unique $reroute]
 
+if {![llength $reroute] && [llength $in_place]} {
+    puts "eco: no net to route again, [llength $in_place] cells swapped in place"
+    foreach inst $in_place {
+        puts "eco: [$inst getName] [dict get $masters [$inst getName]] to [[$inst getMaster] getName]"
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement
+    write_db $stage_dir/6_final.odb
+    write_def $stage_dir/6_final.def
+    write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $stage_dir/6_final.v
+    exit
+}
 if {![llength $reroute]} {
     puts "eco: nothing to repair, 6_3_route is copied through"
     # file copy keeps the source's date, which lies before the stage stamp's, so each later make

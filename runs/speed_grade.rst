@@ -475,6 +475,35 @@ which leaves more room for the 10 ps hold goal at FF. At -11.2 ps
 (1.2% of 909 ps) with no overflow, the database went to detailed
 routing, at 14 threads.
 
+
+Detailed routing at 14 threads took 52 min 38 s: 0 violations after the
+seventh pass (17,051 / 2,261 / 1,398 / ... / 3 / 3 / 0), 0 antenna
+violations. The ECO stage on the extracted routes, in the flow's SS and
+FF session:
+
+.. code-block:: text
+
+   eco slack before repair
+   ss  setup WNS   -11.68 ps  TNS     -27.98 ps  hold WNS    24.23 ps
+   ff  setup WNS   151.64 ps  TNS       0.00 ps  hold WNS    14.78 ps
+   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+   eco slack after repair, new nets without wire
+   ss  setup WNS     1.56 ps  TNS       0.00 ps  hold WNS    24.23 ps
+   eco: _76747_ OR2x2_ASAP7_75t_L to OR2x2_ASAP7_75t_SL
+
+Setup did not gain from extraction here (-11.2 ps at global route, -11.7
+after routing, five endpoints). The one change was a threshold-voltage
+swap, and the stage had started an incremental detailed route of that
+cell's nets, which has not ended clean on this block (design review
+R22); it was stopped in the router's first pass. An LVT cell and its
+SLVT twin differ only in implant layers, so with ``ECO_VT_IN_PLACE``
+(the grade's setting) the stage now keeps such swaps in place, routes no
+net again and writes ``6_final`` from the routed database with the new
+masters. Release 1.0's ECO stage was run again with the changed script
+on release 1.0's ``6_3_route`` files (from the release 1.1 clean-clone
+build): it copied them through as before, and ``6_final.odb``,
+``6_final.def`` and ``6_final.v`` equal release 1.0's (``sha256sum``).
+
 The bench at 909 ps
 -------------------
 

@@ -221,11 +221,12 @@ export ECO_SPEF_FF = $(ECO_SPEF)
 $(STAGE_DIR)/6_3_route.spef: $(STAGE_DIR)/6_3_route.odb flow/extract.tcl
 	$(call run_openroad,flow/extract.tcl,6_3_extract)
 
-$(STAMP_DIR)/6_eco: flow/eco.tcl flow/clock_split.tcl flow/kit.tcl flow/reports.tcl $(SDC_DIR)/flow.sdc $(SDC_DIR)/$(TOP).sdc $(GRADE_FILES) $(STAGE_DIR)/6_3_route.odb $(ECO_SPEF) FORCE
+$(STAMP_DIR)/6_eco: flow/eco.tcl $(if $(GRADE),flow/eco_vt.tcl) flow/clock_split.tcl flow/kit.tcl flow/reports.tcl $(SDC_DIR)/flow.sdc $(SDC_DIR)/$(TOP).sdc $(GRADE_FILES) $(STAGE_DIR)/6_3_route.odb $(ECO_SPEF) FORCE
 	@$(call stamp,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPEF=$(ECO_SPEF)$(if $(GRADE), ECO_VT_IN_PLACE=$(ECO_VT_IN_PLACE)))
 
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.def &: $(STAMP_DIR)/6_eco
 	$(call run_openroad,flow/eco.tcl,6_3_eco)
+	$(if $(GRADE),if [ -s $(REPORT_DIR)/eco_vt_swaps.txt ]; then $(call run_openroad,flow/eco_vt.tcl,6_3_eco_vt); fi)
 
 # extracted parasitics, and timing of every mode at both corners
 export FINAL ?= 6_final
@@ -253,12 +254,12 @@ $(STAGE_DIR)/$(FINAL).gds: $(STAMP_DIR)/6_gds
 
 # routed layout picture, without the M8 and M9 grid
 layout-picture: $(STAGE_DIR)/$(FINAL).gds
-	klayout -b -r flow/layout_picture.py -rd gds=$< -rd image=runs/$(TOP)_layout.png
+	klayout -b -r flow/layout_picture.py -rd gds=$< -rd image=runs/$(LEVEL)_layout.png
 
 # small picture for the README: registers by unit, memories and pin groups, each with a label
 unit-picture: $(STAGE_DIR)/$(FINAL).odb flow/unit_picture.tcl flow/picture.py | $(LOG_DIR)
 	$(call run_openroad,flow/unit_picture.tcl,unit_picture)
-	klayout -b -r flow/picture.py -rd placement=$(REPORT_DIR)/unit_picture.txt -rd image=runs/$(TOP)_units.png
+	klayout -b -r flow/picture.py -rd placement=$(REPORT_DIR)/unit_picture.txt -rd image=runs/$(LEVEL)_units.png
 
 # views for chip integration, built again from the final files and read back by the tools that use them
 # The final files are named in the recipe and not as prerequisites, because their rules would rebuild

@@ -27,6 +27,7 @@ proc net_pins {block} {
     return $pins
 }
 
+file delete $report_dir/eco_vt_swaps.txt
 read_db $stage_dir/6_3_route.odb
 read_timing
 set_parasitics
@@ -132,17 +133,15 @@ foreach inst [concat $added $resized] {
 }
 set reroute [lsort -unique $reroute]
 
+# The swaps are listed for flow/eco_vt.tcl, which makes them on the routed database in a session of
+# its own: in this one the resizer took the wires off the swapped cells' nets (three opens at sign-off).
 if {![llength $reroute] && [llength $in_place]} {
-    puts "eco: no net to route again, [llength $in_place] cells swapped in place"
+    set handle [open $report_dir/eco_vt_swaps.txt w]
     foreach inst $in_place {
-        puts "eco: [$inst getName] [dict get $masters [$inst getName]] to [[$inst getMaster] getName]"
+        puts $handle "[$inst getName] [dict get $masters [$inst getName]] [[$inst getMaster] getName]"
     }
-    filler_placement $fillers
-    global_connect
-    check_placement
-    write_db $stage_dir/6_final.odb
-    write_def $stage_dir/6_final.def
-    write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $stage_dir/6_final.v
+    close $handle
+    puts "eco: no net to route again, [llength $in_place] cells to swap in place (eco_vt_swaps.txt)"
     exit
 }
 if {![llength $reroute]} {

@@ -499,10 +499,26 @@ R22); it was stopped in the router's first pass. An LVT cell and its
 SLVT twin differ only in implant layers, so with ``ECO_VT_IN_PLACE``
 (the grade's setting) the stage now keeps such swaps in place, routes no
 net again and writes ``6_final`` from the routed database with the new
-masters. Release 1.0's ECO stage was run again with the changed script
-on release 1.0's ``6_3_route`` files (from the release 1.1 clean-clone
-build): it copied them through as before, and ``6_final.odb``,
-``6_final.def`` and ``6_final.v`` equal release 1.0's (``sha256sum``).
+masters. The first sign-off run on that database failed lvs and parasitics on
+three nets, the swapped cell's inputs and output:
+
+.. code-block:: text
+
+   fail opens: 3 of 67976 nets open: net5222 (_76887_/A on M1 at 2.413 107.802 um does not reach _77299_/B), _30010_ (_76753_/C on M1 at 6.183 104.625 um does not reach _76749_/C), net5223 (_77313_/C on M1 at 7.911 99.225 um does not reach _76925_/C)
+   fail SS: 3 of 67924 loaded nets have no or partial parasitics (unrouted or open?): _30010_, net5222, net5223
+
+In the ECO session, which holds an incremental global route open around
+the repair, the resizer had taken the wires off the nets of the cell it
+swapped. The stage therefore only lists its in-place swaps
+(``reports/eco_vt_swaps.txt``), and ``flow/eco_vt.tcl`` makes them on
+a fresh read of ``6_3_route.odb`` with ``swapMaster`` alone, as the
+margin ECO of release 1.1 did; the three nets keep their wires there
+(1,495, 539 and 434 units of wire). The run was stopped and started
+again on the new ``6_final``. Release 1.0's ECO stage was run again with
+the changed script on release 1.0's ``6_3_route`` files (from the release
+1.1 clean-clone build), twice: it copied them through as before, and
+``6_final.odb``, ``6_final.def`` and ``6_final.v`` equal release 1.0's
+(``sha256sum``).
 
 The bench at 909 ps
 -------------------

@@ -30,3 +30,6 @@ margin ECO cause test (drt::check_drc on a 20 um square of 6_2_detail_route and 
 margin ECO attempt 6 (whole placement routed again; sign-off fails goals only on setup),96,signoff whole run,54030,62092,181.872 x 139.860,53.0,8.19,0,10.24,0,0,9253.9,margin_eco.rst
 margin ECO attempt 6 with setup by threshold voltage (23 cells to SLVT; development run at 794b529),96,signoff whole run,54030,62092,181.872 x 139.860,53.0,16.61,0,10.24,0,0,9253.9,margin_eco.rst
 release 1.1 (clean clone of bdaa7d7: make margin-signoff; signoff run --release; make handoff RELEASE=1.1),96,signoff whole run,54030,62092,181.872 x 139.860,53.0,16.61,0,10.24,0,0,9253.9,margin_eco.rst
+speed grade attempt 1 (1.0 flow at 909 ps; 26 ps hold margin),96,global route,54030,66150,181.872 x 139.860,53.0,-33.32,-2502.73,14.14,0,not run,,speed_grade.rst
+speed grade attempt 4 (completion ready late select; setup again after hold),96,global route,54173,66405,181.872 x 139.860,53.0,-11.22,-34.65,25.40,0,not run,,speed_grade.rst
+speed grade attempt 4 (routed; one OR2 to SLVT in place; development run at e85b9ee),96,signoff whole run,54173,66732,181.872 x 139.860,53.0,1.56,0,14.78,0,0,9718.6,speed_grade.rst

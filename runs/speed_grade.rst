@@ -396,7 +396,7 @@ unproven pairs (``write_pointer[6]`` and the macro's write address);
 swapped as its bad inputs. The locked bench on the patched RTL gives the
 same result as on release 1.0's (see the next section).
 
-Synthesis at 909 ps: 54,184 cells (release 1.0 netlist 54,041). On the
+Synthesis at 909 ps: 54,173 cells by the sign-off count (release 1.0: 54,030). On the
 placement's ideal clocks repair went from -80.6 ps to +0.1 ps.
 
 The first tree stage on it ended at -67.9 ps at SS with 884 hold buffers
@@ -563,3 +563,90 @@ not allow for, and was not traced further. Releases 1.0 and 1.1 carry
 the same RTL, so both behaviours are open for every release: the
 release bench passed with seed 7 at 1.0 ns by chance. The grade's miss
 stands in ``signoff/pending``.
+
+Sign-off of attempt 4
+---------------------
+
+``make signoff GRADE=1100mhz SIGNOFF_ARGS="-j 8 --record"`` at commit
+e85b9ee, on the database with the in-place swap (34 min 18 s, the own
+checks included; ``runs/signoff.csv`` gained the grade's 23 recorded
+figures). The verdict:
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 445 s
+   PASS  clocks       44 of 44 items passed, 1282 s
+   PASS  lvs          7 of 7 items passed, 197 s
+   PASS  drc          3 of 3 items passed, 911 s
+   PASS  ir           2 of 2 items passed, 535 s
+   PASS  goals        5 of 5 items passed, 0 s
+   OPEN  bench        16 of 17 items passed, 389 s
+   OPEN  coverage     1 of 2 items passed, 341 s
+   OPEN  mutants      0 of 1 items passed, 400 s
+   OPEN  gatesim      22 of 24 items passed, 761 s
+   SIGNOFF OPEN kurrajong_rss_1100mhz (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The four open checks all stand on the bench's random run (next
+section); gatesim fails that run alone, on both netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 against the grade
+     - Attempt 4, routed
+   * - setup at SS (func, capture, mbist)
+     - -73.7, -74.4, -73.7 ps
+     - +1.56 ps in each
+   * - setup at TT
+     - +62 ps
+     - +109.4 ps (func, mbist), +108.0 ps (capture)
+   * - hold at FF, every mode
+     - +10.24 ps
+     - +14.78 ps (goal 10 ps)
+   * - port skew
+     - 45.4 ps (limit 45)
+     - 40.0 ps
+   * - clock slew
+     - 30.2 ps
+     - 32.3 ps
+   * - IR drop VDD / VSS
+     - 1.90 / 1.83% at 80.5 mW (1.0 GHz)
+     - 2.09 / 2.01% at 88.53 mW
+   * - placed cells, SLVT
+     - 62,092, 0.14%
+     - 66,732, 0.75%
+
+The own checks on ``6_final.v``: register names (2 passed), the 16
+chains traced and shifted (16 passed), MBIST with a fault in each macro
+(12 passed), four-state outputs (11 passed), SLVT 0.75% (501 cells),
+idle power 11.3% (1.428 of 12.584 mW, TT, at 0.909 ns), full load
+88.53 mW against MBIST 79.35 mW (full load sets the IR workload), and
+the patched stage's equivalence. ``make transitions GRADE=1100mhz``
+passed on the memory clock pins (at most 68.7 ps against 70 ps) and
+failed on signal slew:
+
+.. code-block:: text
+
+   pins: worst _67420_/A 305.3 ps, 95.4% of its 320.0 ps limit, 2000 pins read
+   transitions FAIL (33)
+
+All 33 pins lie on ``net4523``, a ``BUFx10`` (``place4523``) on 83 pins
+of the MBIST compare logic across the free-list memories, the net that
+needed the global-route stage's slew margin in release 1.0. Swapping the
+driver to SLVT in place, timed in a scratch session with the same SPEF,
+gave 296.1 ps, still over 288 ps, so the fix needs a buffer and routing
+and is left for the grade's next implementation. The miss is a goal of
+the grade, not a sign-off limit (electrical passes).
+
+``make handoff RELEASE=1.2`` (18 min 42 s at 4 threads, beside the
+sign-off run) built and read back 38 views
+(``runs/handoff_1.2/summary.txt``): the 22 of releases 1.0 and 1.1 with
+each mode's constraints and timing reports written per corner (12 each
+instead of 4). Its func and mbist reports equal sign-off's figures at
+each corner (SS setup +1.56 ps, TT +109.42 ps, FF hold +14.78 ps). Its
+capture reports read +110.37 ps at TT and +152.84 ps at FF against
+sign-off's +108.03 and +151.57 ps, and its shift reports time the
+``scan_en`` paths that sign-off holds constant (hold -24.2 ps at SS,
+-18.9 ps at FF, +20.1 and +8.8 ps without them); neither difference has
+been traced.

@@ -79,38 +79,62 @@ run and on seeds 1 to 20, which read 182 of the die's 285 windows
 
 ## Release 1.2 (1.1 GHz speed grade): open
 
-Release 1.2 is to be the same frozen RTL closed with the core clock at
-909 ps, signed off as `kurrajong_rss_1100mhz`
-(`signoff/kurrajong_rss_1100mhz.toml`, locked limits
-`signoff/kurrajong_rss_1100mhz.limits.toml`, constraints
+Release 1.2 is the block closed with the core clock at 909 ps, signed off
+as `kurrajong_rss_1100mhz` (`signoff/kurrajong_rss_1100mhz.toml`, locked
+limits `signoff/kurrajong_rss_1100mhz.limits.toml`, constraints
 `constraints/kurrajong_rss_1100mhz/`, `make GRADE=1100mhz`, build folder
-`build/kurrajong_rss_1100mhz`). It is not routed and not signed off.
-Figures of commit 55b9ffc and its successor, from `runs/speed_grade.rst`:
+`build/kurrajong_rss_1100mhz`). Its development run at commit e85b9ee
+routed and timed clean: `make signoff GRADE=1100mhz` ended in SIGNOFF
+OPEN, with 24 checks passing (timing in every mode at SS, TT and FF, the
+10 ps hold goal, clocks, port skew, drc, lvs, IR and the rest) and four
+open, all behind one bench run (below). Every own check passed and `make
+handoff RELEASE=1.2` built and read back 38 views. It is not released:
+the release run from a clean clone has not been made, and `--release`
+cannot pass while the bench item is open. Figures are from
+`runs/speed_grade.rst`.
 
-- Release 1.1's routed database against the grade (sign-off's timing
-  group): setup -73.7 ps at SS in func and mbist, -74.4 ps in capture, 292
-  of 17,995 endpoints (func), TT +62 ps, hold at FF +10.24 ps. An SLVT
-  swap in place of all 676 LVT cells on the failing paths left 44
-  endpoints at -57.4 ps, and the completion ready paths at -31 to -37 ps
-  with every cell SLVT, so the grade is a new implementation.
-- New implementation, global route, timed one corner a session as
-  sign-off does: SS func -30.8 ps on 176 endpoints (138 credit paths that
-  a 26 ps hold margin loaded with hold buffers, 35 completion ready
-  paths, all SLVT and ten cells deep); FF hold +14.1 ps; no overflow.
-  Three attempts are recorded; the next are a late select of `cpl_ready`
-  in the completion stage (an RTL patch applied to a copy for the grade's
-  build alone, with the record of the three attempts as its reason) and a smaller
-  hold margin before routing.
+- Release 1.1's routed database against the grade missed by 73.7 ps at
+  SS on 292 endpoints; SLVT swaps in place left the completion ready
+  paths at -31 to -37 ps with every cell SLVT, so the grade is a new
+  implementation on the floorplan of release 1.0.
+- Three attempts without an RTL change (the 1.0 flow at 909 ps, hold
+  repair kept off setup paths, useful skew on the input capture
+  registers) ended at -30.8 ps at global route. The completion stage's
+  logic behind `cpl_ready` then became a late select: a patch
+  (`designs/kurrajong_rss_1100mhz/rss_cpl_stage.patch`) applied by the
+  Makefile to a copy of `rtl/rss_cpl_stage.sv` for the grade's build
+  alone, proved sequentially equivalent to the release RTL (`make
+  grade-rtl-equiv GRADE=1100mhz`). `rtl/` is unchanged.
+- Grade-only settings of the stage scripts (off for 1.0 and 1.1): a
+  26 ps hold margin and a setup repair after hold at global route,
+  memory clock drivers for 70 ps, a sized last buffer for each replaced
+  delay chain and a 24-pin bound on the tree stage's port pass, and
+  threshold-voltage swaps made in place by the ECO stage
+  (`flow/eco_vt.tcl`).
+- Release 1.2's development run: setup +1.56 ps at SS in func, capture
+  and mbist (one `OR2x2` to SLVT in the ECO stage), +108 ps at TT; hold
+  +14.8 ps at FF in every mode; port skew 40.0 ps against 45 ps; 66,732
+  placed cells, 0.75% SLVT; detailed routing 52 min at 14 threads.
+
+Open for release 1.2: the bench's random run fails at 909 ps on the
+release RTL and on the grade's alike. A `LOW_WM` write presented one cycle
+after a descriptor's acceptance reaches that descriptor's credit
+decision, where the interface document's concurrency rule and the locked
+reference model give the old value (design review R27). The period only
+changes the random stimulus; release 1.0's RTL fails the same way at
+1.0 ns with seed 184. With the RTL frozen and the bench locked, the run,
+and coverage, mutants and gate simulation, which need it to pass, stand
+in `signoff/pending`. Also open: drc seeds beyond the whole run's
+sample, and the release run from a clean clone.
 
 Releases 1.0 and 1.1 rebuild with the same commands: without `GRADE`
-every stamp of their build folders is unchanged, and the two 1.0 stage
-scripts that gained grade settings (`flow/cts.tcl`,
-`flow/global_route.tcl`) were run again on their 1.0 inputs: the tree
-stage wrote the same `5_cts.odb` (SHA-256), and the global-route stage
-wrote the same `5_1_clock_split.odb` and a `6_1_global_route.odb` whose
-DEF and routing guides equal release 1.0's, with 236 bytes of object
-order different (two runs of the same script differed from each other
-too; `runs/speed_grade.rst`).
+every stamp of their build folders is unchanged, and each 1.0 stage
+script that gained grade settings was run again on its 1.0 inputs. The
+tree stage wrote the same `5_cts.odb` and the ECO stage the same
+`6_final.odb`, `6_final.def` and `6_final.v` (SHA-256); the global-route
+stage wrote the same `5_1_clock_split.odb` and a `6_1_global_route.odb`
+whose DEF and routing guides equal release 1.0's, with object order
+different (two runs of the same script differ from each other too).
 
 ## Targets and results
 
@@ -129,31 +153,35 @@ bdaa7d7: the whole `signoff run signoff/kurrajong_rss_margin.toml -j 8
 --record` of `make margin-signoff` in the clean clone, and its own checks
 on the same netlist (`runs/margin_eco.rst`, sections Results and Release
 1.1). The development run at commit 794b529 gave the same figures.
+The 1.2 column gives the speed grade's development run at commit e85b9ee
+(`make signoff GRADE=1100mhz SIGNOFF_ARGS="-j 8 --record"`: the whole
+`signoff run signoff/kurrajong_rss_1100mhz.toml` and the own checks on
+its netlist, `runs/speed_grade.rst`); it is not a release run.
 
-| Target (requirements) | Limit | Measured, release 1.0 | Run | State | Release 1.1 (release run at bdaa7d7, `signoff run`) |
-|---|---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.0 ns, setup uncertainty 30 ps | setup slack +12.6 ps in every mode (SS) | eighth route, `signoff run` | met | +16.6 ps (capture), +17.3 ps (func, mbist) at SS |
-| Hold at SS and FF | uncertainty 8 ps, 28 ps between clocks | worst hold slack +3.5 ps (FF, shift and capture), +4.3 ps (FF, func and mbist), +15.2 ps at SS | eighth route, `signoff run` | met | +10.2 ps at FF in every mode, +18.9 ps at SS |
-| Control clock, TCK, scan shift | 500 MHz, 50 MHz, 100 MHz | every mode met at SS, TT and FF (slack check, 84 items) | eighth route, `signoff run` | met | every mode met (slack check, 84 items) |
-| Clock trees | core and control balanced within 30 ps, clock slew 60 ps | control minus core mean arrival +10.7 ps (SS), +0.9 ps (FF); clock slew 29.8 ps at TT (76.3 ps on the sixth route) | eighth route, `signoff run` | met | clocks passes (44 items); clock slew 30.2 ps at TT |
-| Port skew | at most 50 ps at a 1 ns period | 45.0 ps at SS, 31.2 ps at TT, 24.2 ps at FF | eighth route, `signoff run` | met | clocks passes (44 items) |
-| Port budgets | ingress 400 ps, returns 450 ps, completions 500 ps, AXI4-Lite 1.0 ns, test pins 40% | constrained, sdc and slack pass | eighth route, `signoff run` | met | constrained, sdc and slack pass |
-| Slew, capacitance, fanout | Liberty limits | electrical passes in every mode and corner (worst signal slew 315 ps at SS against 320) | eighth route, `signoff run` | met, narrowly on slew | electrical passes; worst signal slew 274.1 ps at SS (85.6%), memory clock pins at most 70.1 ps |
-| Static IR per rail | 2.4% at the workload's power, 3% at 1.25 times | VDD 1.90% (13.3 mV), VSS 1.83% at 80.48 mW (TT, full load); about 2.38% at 1.25 times, scaled | eighth route, `signoff run` | met; memory power is an estimate | VDD 1.90% (13.3 mV), VSS 1.83% at 80.52 mW |
-| Power workload | the larger of full load and MBIST | full load 80.48 mW; MBIST march 72.26 mW (TT, routed netlist) | eighth route, `signoff run` and `make mbist-power` | full load is the sign-off workload | full load 80.52 mW; MBIST 72.30 mW |
-| Idle power | at most 15% of full-load cell power | 11.1% (1.250 of 11.278 mW), typical corner, routed parasitics | eighth route, `make idle-power` | met | 11.4% (1.287 of 11.322 mW) |
-| SLVT share | at most 32% of cells | 0.10% | eighth route, `make slvt-share` | met | 0.14% (88 cells) |
-| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass; the deck ran on 57 of the die's 285 windows | eighth route, `signoff run` | met on the windows read | drc and lvs pass on the sampled windows |
-| IPv4 throughput | 1,000 cycles a thousand descriptors | 1,000 | bench run test=workload | met | 1,000 (same bench) |
-| IPv6 throughput | 288 / width cycles each | 3,000 at width 96 | bench run test=workload | met | 3,000 at width 96 |
-| Latency, accept to `cpl_valid` | at most 12 cycles | IPv4 8, IPv6 10, asserted on every uncontended descriptor | bench, all runs | met | IPv4 8, IPv6 10 |
-| Scan | 16 chains within 1%, lockups between clocks | 567 to 568 flops (0.18%), one `DLLx1`; chains traced and shifted in the routed netlist, 16 passed | eighth route, `make check-scan scan-sim` | met | chains traced and shifted in the ECO netlist, 16 passed |
-| MBIST | march on all eleven macros through the TAP, failing macro and address reported | clean run passes; a stuck bit in each macro in turn is reported with macro, address and bit (12 passed) | eighth route, `make mbist-sim` | met | 12 passed on the ECO netlist |
-| Four-state outputs | no control output unknown after reset | 11 passed | eighth route, `make xcheck-sim` | met | 11 passed |
-| Outline | about 1.3:1 at 53% starting utilization | die 186.192 x 144.180 um, core 181.872 x 139.860 um, 53.0%; die area goal 26,845 um2 | eighth route, `signoff run` goals | met; frozen | unchanged (frozen outline and placement pass) |
-| Size | about 50,000 placed cells | 62,012 placed (48,882 logic cells, 54,030 synthesized) | eighth route, `signoff run` | met | 62,092 placed (80 added, 23 resized, 0 moved) |
-| Function | bench, mutants, coverage | 12 runs pass on RTL and both netlists; mutants 30 of 30 and 20 of 20 (control); lines 98.9%, branches 95.7% | eighth route, `signoff run` | met | bench 17 of 17, gate simulation 24 of 24, mutants and coverage pass |
-| Equivalence | routed netlist against synthesis and RTL | equiv and rtl pass (rtl: 102 of 27,952 compare points rest on random simulation; both with `scan_en` and `test_mode` at 0) | eighth route, `signoff run` | met | equiv and rtl pass |
+| Target (requirements) | Limit | Measured, release 1.0 | Run | State | Release 1.1 (release run at bdaa7d7, `signoff run`) | Release 1.2 (909 ps, development run at e85b9ee, `make signoff GRADE=1100mhz`) |
+|---|---|---|---|---|---|---|
+| Core clock at SS 0.63 V 100 C | 1.0 ns, setup uncertainty 30 ps | setup slack +12.6 ps in every mode (SS) | eighth route, `signoff run` | met | +16.6 ps (capture), +17.3 ps (func, mbist) at SS | 909 ps: +1.56 ps in func, capture and mbist at SS; +108.0 ps (capture) and +109.4 ps at TT |
+| Hold at SS and FF | uncertainty 8 ps, 28 ps between clocks | worst hold slack +3.5 ps (FF, shift and capture), +4.3 ps (FF, func and mbist), +15.2 ps at SS | eighth route, `signoff run` | met | +10.2 ps at FF in every mode, +18.9 ps at SS | +14.8 ps at FF in every mode (goal 10 ps), +22.7 ps at SS |
+| Control clock, TCK, scan shift | 500 MHz, 50 MHz, 100 MHz | every mode met at SS, TT and FF (slack check, 84 items) | eighth route, `signoff run` | met | every mode met (slack check, 84 items) | 1818 ps, 50 MHz, 100 MHz: every mode met (slack check, 84 items) |
+| Clock trees | core and control balanced within 30 ps, clock slew 60 ps | control minus core mean arrival +10.7 ps (SS), +0.9 ps (FF); clock slew 29.8 ps at TT (76.3 ps on the sixth route) | eighth route, `signoff run` | met | clocks passes (44 items); clock slew 30.2 ps at TT | clocks passes (44 items); clock slew 32.3 ps; core mean 443.1 ps, control 469.1 ps at SS |
+| Port skew | at most 50 ps at a 1 ns period | 45.0 ps at SS, 31.2 ps at TT, 24.2 ps at FF | eighth route, `signoff run` | met | clocks passes (44 items) | 40.0 ps against 45 ps (5% of 909 ps) |
+| Port budgets | ingress 400 ps, returns 450 ps, completions 500 ps, AXI4-Lite 1.0 ns, test pins 40% | constrained, sdc and slack pass | eighth route, `signoff run` | met | constrained, sdc and slack pass | the same budgets in ps; constrained, sdc and slack pass |
+| Slew, capacitance, fanout | Liberty limits | electrical passes in every mode and corner (worst signal slew 315 ps at SS against 320) | eighth route, `signoff run` | met, narrowly on slew | electrical passes; worst signal slew 274.1 ps at SS (85.6%), memory clock pins at most 70.1 ps | electrical passes; worst signal slew 305.3 ps at SS (95.4%, 33 pins of one MBIST net over the 90% goal, open); memory clock pins at most 68.7 ps |
+| Static IR per rail | 2.4% at the workload's power, 3% at 1.25 times | VDD 1.90% (13.3 mV), VSS 1.83% at 80.48 mW (TT, full load); about 2.38% at 1.25 times, scaled | eighth route, `signoff run` | met; memory power is an estimate | VDD 1.90% (13.3 mV), VSS 1.83% at 80.52 mW | VDD 2.09% (14.6 mV), VSS 2.01% at 88.53 mW (memory power scaled by 1.1) |
+| Power workload | the larger of full load and MBIST | full load 80.48 mW; MBIST march 72.26 mW (TT, routed netlist) | eighth route, `signoff run` and `make mbist-power` | full load is the sign-off workload | full load 80.52 mW; MBIST 72.30 mW | full load 88.53 mW; MBIST 79.35 mW |
+| Idle power | at most 15% of full-load cell power | 11.1% (1.250 of 11.278 mW), typical corner, routed parasitics | eighth route, `make idle-power` | met | 11.4% (1.287 of 11.322 mW) | 11.3% (1.428 of 12.584 mW) |
+| SLVT share | at most 32% of cells | 0.10% | eighth route, `make slvt-share` | met | 0.14% (88 cells) | 0.75% (501 cells) |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass; the deck ran on 57 of the die's 285 windows | eighth route, `signoff run` | met on the windows read | drc and lvs pass on the sampled windows | drc and lvs pass on the whole run's 57 windows; seeds 1 to 3 pass, more running |
+| IPv4 throughput | 1,000 cycles a thousand descriptors | 1,000 | bench run test=workload | met | 1,000 (same bench) | 1,000 (same bench) |
+| IPv6 throughput | 288 / width cycles each | 3,000 at width 96 | bench run test=workload | met | 3,000 at width 96 | 3,000 at width 96 |
+| Latency, accept to `cpl_valid` | at most 12 cycles | IPv4 8, IPv6 10, asserted on every uncontended descriptor | bench, all runs | met | IPv4 8, IPv6 10 | IPv4 8, IPv6 10 |
+| Scan | 16 chains within 1%, lockups between clocks | 567 to 568 flops (0.18%), one `DLLx1`; chains traced and shifted in the routed netlist, 16 passed | eighth route, `make check-scan scan-sim` | met | chains traced and shifted in the ECO netlist, 16 passed | 16 chains traced and shifted in the routed netlist, 16 passed |
+| MBIST | march on all eleven macros through the TAP, failing macro and address reported | clean run passes; a stuck bit in each macro in turn is reported with macro, address and bit (12 passed) | eighth route, `make mbist-sim` | met | 12 passed on the ECO netlist | 12 passed on the routed netlist |
+| Four-state outputs | no control output unknown after reset | 11 passed | eighth route, `make xcheck-sim` | met | 11 passed | 11 passed |
+| Outline | about 1.3:1 at 53% starting utilization | die 186.192 x 144.180 um, core 181.872 x 139.860 um, 53.0%; die area goal 26,845 um2 | eighth route, `signoff run` goals | met; frozen | unchanged (frozen outline and placement pass) | the same outline and floorplan; die area goal met |
+| Size | about 50,000 placed cells | 62,012 placed (48,882 logic cells, 54,030 synthesized) | eighth route, `signoff run` | met | 62,092 placed (80 added, 23 resized, 0 moved) | 66,732 placed (49,012 logic cells, 54,173 synthesized) |
+| Function | bench, mutants, coverage | 12 runs pass on RTL and both netlists; mutants 30 of 30 and 20 of 20 (control); lines 98.9%, branches 95.7% | eighth route, `signoff run` | met | bench 17 of 17, gate simulation 24 of 24, mutants and coverage pass | open: bench 16 of 17 (random run at 909 ps, R27), so coverage, mutants and gate simulation (22 of 24) are open |
+| Equivalence | routed netlist against synthesis and RTL | equiv and rtl pass (rtl: 102 of 27,952 compare points rest on random simulation; both with `scan_en` and `test_mode` at 0) | eighth route, `signoff run` | met | equiv and rtl pass | equiv and rtl pass against the grade's patched RTL; the patch proved equal to the release RTL (`make grade-rtl-equiv`) |
 
 Flat timing across a hierarchy does not apply, because the block is flat.
 
@@ -188,8 +216,10 @@ Changed since the fourth route:
 
 Open:
 
-- Release 1.2, the 1.1 GHz speed grade: not routed, setup at global route
-  -30.8 ps at SS (section Release 1.2).
+- Release 1.2, the 1.1 GHz speed grade: routed and timed clean at
+  909 ps (SIGNOFF OPEN at e85b9ee), open on the bench's random run and
+  the three checks behind it, the drc seeds and the release run from a
+  clean clone (section Release 1.2).
 
 - Incremental detailed routing on the routed database (design review
   R22). Read back from the database, routed nets show about 2,000
@@ -222,6 +252,17 @@ review or a failing test.
 
 ## Known weaknesses
 
+- On the speed grade, one net of the MBIST compare logic across the
+  free-list memories (`net4523`, a `BUFx10` on 83 pins) reaches 305.3 ps
+  at SS, 95.4% of the 320 ps limit, against the grade's 90% goal (`make
+  transitions GRADE=1100mhz` fails on 33 pins). An SLVT driver in place
+  gives 296.1 ps, still over; the fix needs a buffer and a route, so it
+  goes into the grade's next implementation.
+- On the speed grade, the flow's shift report and the hand-off's shift
+  timing read hold of -24.2 ps at SS and -18.9 ps at FF on paths from
+  `scan_en`, which sign-off holds constant in shift (release 1.0 read
+  +7.8 and +2.3 ps there). Without `scan_en` the same reports read
+  +20.1 and +8.8 ps. Not traced yet.
 - A `QUOTA`, `BORROW` or `LOW_WM` write presented up to two cycles after
   an IPv4 descriptor is accepted (four after an IPv6 one) reaches that
   descriptor's credit decision, where the interface document's

@@ -319,11 +319,26 @@ and the test or run that covers it.
        credit decision, against the interface document's concurrency
        rule. The bench's random run with seed 7 passes at 1.0 ns by
        chance and fails at 909 ps; with seeds 1 to 200 at 1.0 ns, 46
-       runs fail, 7 of them this way and the rest on a hash during a key
-       write, not yet traced
+       runs fail, 7 of them this way
      - serious
      - Open. The RTL is frozen and the bench locked; the fix is either the
        credit configuration delayed by the acceptance-to-decision
        pipeline or the rule restated, for every release
      - the grade's bench, its coverage, mutants and gate simulation stay
        open in ``signoff/pending`` (``runs/speed_grade.rst``)
+   * - R28
+     - A runtime write of ``KEY3`` or ``KEY6`` while IPv6 traffic flows
+       can give one IPv6 descriptor a hash from neither key. The hash
+       stage loads each slice's key window a cycle ahead, and the
+       overlapping windows reload between two slices of one descriptor,
+       which then mixes old and new bits of one key word and may go to
+       the wrong ring. It causes 39 of the 46 failing random runs with
+       seeds 1 to 200 at 1.0 ns
+     - serious
+     - Open. A window reload waits for the last slice of a descriptor,
+       and the slice after it loads from the new key; with the RTL
+       frozen, this is a change for a later release, with a bench case
+       of ``KEY3`` and ``KEY6`` writes during back-to-back IPv6 traffic
+     - traced on seed 26 at 1.0 ns with a probe bound into the block
+       (bench, model and RTL unchanged); every hash failure of the 200
+       seeds is of this kind (``runs/speed_grade.rst``)

@@ -556,10 +556,23 @@ The random test was also run with seeds 1 to 200 on release 1.0's RTL
 1.0 ns and 152 at 0.909 ns. Of the 46 failures at 1.0 ns, 7 are this
 credit case (seed 184: a ``LOW_WM`` write presented one cycle after the
 acceptance) and the others report a hash that matches neither the old
-nor the new key. One of those (seed 7 at 0.95 ns) had a ``KEY6`` write
-presented four cycles before an IPv6 acceptance; it looks like a key
-write that lands between the hash stage's slices, which the model does
-not allow for, and was not traced further. Releases 1.0 and 1.1 carry
+nor the new key. Those were traced with the same probe method on seed
+26 (1.0 ns, descriptor accepted at cycle 3471 during a ``KEY6`` write).
+With a hash width of 96 an IPv6 descriptor takes three slices, and
+neighbouring key windows overlap by 31 bits, so ``KEY6`` lies in windows
+1 and 2. The write updated the key at edge 3471 and every window
+reloaded at 3472; slice 1 had loaded its window at 3472 from the old
+value and slice 2 at 3473 from the new one. The hash recomputed from the
+logged slices with old, old and new key windows is ``7715f317``, the
+value the block sent, where all-old gives ``3242100f`` and all-new
+``2d021fd9``, the model's two choices. The interface rule allows old or
+new key words, not old and new bits of one word, so this is an RTL fault.
+A probe check for slices of one descriptor whose key windows come from
+different reloads flagged every one of the 49 hash failures over the 43
+seeds at 1.0 ns that show them, each on a ``KEY3`` (25 seeds) or
+``KEY6`` (18) write. A fix would hold a window reload until the last
+slice of a descriptor and load the first slice after it from the new
+key. Releases 1.0 and 1.1 carry
 the same RTL, so both behaviours are open for every release: the
 release bench passed with seed 7 at 1.0 ns by chance. The grade's miss
 stands in ``signoff/pending``.

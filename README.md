@@ -268,12 +268,18 @@ review or a failing test.
   descriptor's credit decision, where the interface document's
   concurrency rule gives it the old value. The bench's random run fails
   on it at the speed grade's 909 ps (seed 7) and at 1.0 ns with seed 184;
-  with seeds 1 to 200 at 1.0 ns, 46 runs fail, 7 of them this way and
-  the others on a hash that matches neither the old nor the new key
-  while a key write is in progress, which has not been traced. The
-  release bench passes with seed 7 at 1.0 ns. Both are open for every
-  release, since the RTL is frozen and the bench locked
-  (`runs/speed_grade.rst`, section The bench at 909 ps).
+  with seeds 1 to 200 at 1.0 ns, 46 runs fail, 7 of them this way. The
+  release bench passes with seed 7 at 1.0 ns (design review R27).
+- A runtime write of `KEY3` or `KEY6` while IPv6 traffic flows can give
+  one IPv6 descriptor a hash from neither the old nor the new key. The
+  hash stage loads each slice's key window a cycle ahead, and the
+  overlapping windows (31 bits) reload between two slices of one
+  descriptor, so that descriptor mixes old and new bits of one key word
+  and may go to the wrong ring. It causes the other 39 of the 46 random
+  runs that fail at 1.0 ns (every one traced to a `KEY3` or `KEY6`
+  write; design review R28). IPv4 uses one window and is not affected.
+- Both are open for every release, since the RTL is frozen and the bench
+  locked (`runs/speed_grade.rst`, section The bench at 909 ps).
 - `ret_ready` can fall for single cycles while a refill and a return compete.
 - After `rst_n`, a standing MBIST request starts nothing: `MBIST_CTRL` must be
   written 0 and then 1.

@@ -663,3 +663,34 @@ sign-off's +108.03 and +151.57 ps, and its shift reports time the
 ``scan_en`` paths that sign-off holds constant (hold -24.2 ps at SS,
 -18.9 ps at FF, +20.1 and +8.8 ps without them); neither difference has
 been traced.
+
+Slew goal: a trial at global route
+----------------------------------
+
+On placement estimates ``net4523`` reads 162.9 ps at SS, routed 305.3 ps,
+so the global-route stage's repair (slew margin 25%, 240 ps) never saw
+it. A global route from the same ``5_1_clock_split.odb`` with a slew
+margin of 40% (a scratch copy of the stage script, 5 threads, beside the
+drc seeds) buffered the net: its driver now carries 35 pins at 62.8 ps on
+placement estimates. The cost, against attempt 4's stage:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 177 buffers in 108 nets.     (attempt 4: 24 buffers in 13 nets)
+   ss  setup WNS   -12.30 ps  TNS     -42.11 ps  hold WNS    29.07 ps   (attempt 4: -11.22 ps, -34.65 ps)
+   ff  setup WNS   132.70 ps  TNS       0.00 ps  hold WNS    25.14 ps   (attempt 4: 25.40 ps)
+   SLVT cells 502 of 66555 (0.75%)
+
+The trial was not routed. The grade's next implementation is to take a
+40% slew margin at global route (a grade setting, with the 1.0 stage
+shown again to write the same files), which costs about 1 ps of setup
+there.
+
+drc on the grade's layout
+-------------------------
+
+The whole run's sample and seeds 1 to 18 (``signoff run
+signoff/kurrajong_rss_1100mhz.toml --only drc --seed N -j 3``, each with
+its own ``--out``, three at a time beside other runs, 12 to 15 min each)
+all passed (3 of 3 items). ``scripts/drc_windows.py`` over them is in
+``runs/drc_windows_1.2.txt``.

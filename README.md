@@ -87,8 +87,9 @@ limits `signoff/kurrajong_rss_1100mhz.limits.toml`, constraints
 routed and timed clean: `make signoff GRADE=1100mhz` ended in SIGNOFF
 OPEN, with 24 checks passing (timing in every mode at SS, TT and FF, the
 10 ps hold goal, clocks, port skew, drc, lvs, IR and the rest) and four
-open, all behind one bench run (below). Every own check passed and `make
-handoff RELEASE=1.2` built and read back 38 views. It is not released:
+open, all behind one bench run (below). Every own check passed except
+the grade's slew goal (one MBIST net at 95.4% of its limit against 90%),
+and `make handoff RELEASE=1.2` built and read back 38 views. It is not released:
 the release run from a clean clone has not been made, and `--release`
 cannot pass while the bench item is open. Figures are from
 `runs/speed_grade.rst`.
@@ -124,8 +125,8 @@ reference model give the old value (design review R27). The period only
 changes the random stimulus; release 1.0's RTL fails the same way at
 1.0 ns with seed 184. With the RTL frozen and the bench locked, the run,
 and coverage, mutants and gate simulation, which need it to pass, stand
-in `signoff/pending`. Also open: drc seeds beyond the whole run's
-sample, and the release run from a clean clone.
+in `signoff/pending`. Also open: the slew goal, drc seeds beyond the
+whole run's sample, and the release run from a clean clone.
 
 Releases 1.0 and 1.1 rebuild with the same commands: without `GRADE`
 every stamp of their build folders is unchanged, and each 1.0 stage

@@ -689,13 +689,14 @@ there.
 drc on the grade's layout
 -------------------------
 
-The whole run's sample and seeds 1 to 18 (``signoff run
+The whole run's sample and seeds 1 to 21 (``signoff run
 signoff/kurrajong_rss_1100mhz.toml --only drc --seed N -j 3``, each with
 its own ``--out``, three at a time beside other runs, 12 to 15 min each)
 all passed (3 of 3 items). ``scripts/drc_windows.py`` over them
-(``runs/drc_windows_1.2.txt``) counts 184 of the die's 285 windows read:
+(``runs/drc_windows_1.2.txt``) counts 186 of the die's 285 windows read:
 56 from the whole run, then 36, 19, 11, 13, 12, 9, 6, 3, 2, 2, 3, 3, 3,
-2, 2, 2, 0 and 0 new for seeds 1 to 18. Seeds 17 and 18 added none; the
-rule of five seeds in a row without a new window is not yet met, and
-101 windows, as on release 1.1 mostly under the free-list memories and
-along the top row and east column, have not been read on this layout.
+2, 2, 2, 0, 0, 1, 1 and 0 new for seeds 1 to 21. The rule of five seeds
+in a row without a new window is not yet met (seeds 19 and 20 added one
+each), and 99 windows, as on release 1.1 mostly under the free-list
+memories and along the top row and east column, have not been read on
+this layout.

@@ -7,7 +7,7 @@ consumer group and a receive ring, charges the group's credit, takes a
 buffer index from the group's cache and sends one completion beat for the
 descriptor to the DMA engine. Buffers come back on the return port four at
 a time. Registers are reached over an AXI4-Lite slave, and memory BIST over
-an IEEE 1149.1 TAP.
+a TAP.
 
 This page is the contract that the testbench checks. Every figure that
 verification needs is given here once.
@@ -67,7 +67,9 @@ These are the edges at which the domain is said to be in reset below.
        ``meta_ready`` and ``ret_ready`` fall on the last ``clk`` edge
        before the core is in reset, so that no descriptor or return is
        taken on an edge in reset, and stay low until the init sequence
-       ends. The AXI4-Lite slave holds ``axil_awready``,
+       ends. ``cpl_valid`` falls after the first ``clk`` edge at which the
+       core is in reset, and a beat taken on that edge is a normal
+       completion. The AXI4-Lite slave holds ``axil_awready``,
        ``axil_wready`` and ``axil_arready`` low on every ``ctrl_clk`` edge
        at which the core is in reset, so that no handshake completes there.
        They fall on the first ``ctrl_clk`` edge after the second ``clk``
@@ -97,7 +99,8 @@ Ingress metadata
 ----------------
 
 A beat is accepted on a rising ``clk`` edge with ``meta_valid`` and
-``meta_ready`` both high. ``meta_ready`` does not depend on ``meta_valid``
+``meta_ready`` both high. A beat may be withdrawn or changed until it is
+accepted. ``meta_ready`` does not depend on ``meta_valid``
 in the same cycle. It is low while the core is in reset or init, while the
 MBIST lock holds the ports closed, in the cycle after an IPv6
 descriptor is accepted (for each further hash slice), and while the
@@ -170,7 +173,8 @@ Buffer returns
 --------------
 
 A beat is accepted on a rising ``clk`` edge with ``ret_valid`` and
-``ret_ready`` both high. It returns four buffers to the free list and four
+``ret_ready`` both high. A beat may be withdrawn or changed until it is
+accepted. It returns four buffers to the free list and four
 credits to one group.
 
 .. list-table:: ``ret_data`` fields
@@ -197,8 +201,11 @@ Completions
 Every accepted descriptor gives exactly one completion beat, in the order
 of acceptance. A beat is taken on a rising ``clk`` edge with ``cpl_valid``
 and ``cpl_ready`` both high. ``cpl_valid`` and ``cpl_data`` hold until
-taken. Without back-pressure and contention, ``cpl_valid`` rises at most
-12 cycles after the cycle of acceptance (the accept cycle counting as 0).
+taken. Without back-pressure and contention, which means that every
+earlier beat was taken before the cycle in which this one's ``cpl_valid``
+would rise, ``cpl_valid`` rises 8 cycles after the cycle of acceptance for
+IPv4 and 7 + 288 / ``HASH_WIDTH`` cycles after it for IPv6 (the accept
+cycle counting as 0), so at most 12.
 
 .. list-table:: ``cpl_data`` fields
    :header-rows: 1
@@ -270,7 +277,9 @@ the beat once.
 
 A descriptor and a return for one group in the same cycle both act, and the
 credit decision of a descriptor always sees every earlier descriptor and
-every return accepted at least four cycles before the descriptor.
+every return accepted at least four cycles before the descriptor. Whether
+it sees a return accepted less than four cycles before it, or after it, is
+free.
 
 A cache holds up to eight indices. It asks for a refill of one free-list
 word (four indices) while it holds four or fewer entries, counting those
@@ -299,8 +308,8 @@ time. A write needs both its address and its data, in either order or
 together, and answers on B once the core has acted. A read answers on R.
 Both run independently. An address is a byte address, and bits [1:0] are
 ignored. With the core out of reset and ``axil_bready`` high, ``axil_bvalid``
-rises at most four ``ctrl_clk`` cycles after the edge on which the address
-and data are both taken.
+is set no later than the fourth ``ctrl_clk`` edge after the edge on which
+the address and data are both taken.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -435,7 +444,10 @@ Registers
 ``ITABLE`` entry ``i`` resets to group ``i mod 16`` and ring ``i mod 64``.
 Bits that a register does not list read as 0 and are not written.
 
-A counter is 32 bits and wraps. Any write to it clears it and answers
+A counter is 32 bits and wraps. A counter, ``IN_USE`` and ``POOL_IN_USE``
+include an accepted descriptor or return, or a taken completion, within
+four ``clk`` cycles of its handshake, and a descriptor's drop or delivery,
+or a return's clamp or discard, within 12. Any write to it clears it and answers
 ``OKAY``. If the counter's event falls in the same ``clk`` cycle as the
 clear, the counter reads 1 afterwards, so that no event is lost and none is
 counted twice.
@@ -450,7 +462,9 @@ Concurrent requests
      - Outcome
    * - An accepted descriptor and a return for one group in the same cycle
      - Both act. The descriptor's credit decision may see or not see that
-       return, but sees every return accepted four or more cycles earlier
+       return, but sees every return accepted four or more cycles earlier.
+       Whether it sees a return accepted less than four cycles before it,
+       or after it, is free
    * - Two descriptors to one ring back to back
      - Consecutive producer indices, in acceptance order
    * - A write of ``KEYn`` or ``ITABLEi`` while traffic flows
@@ -461,6 +475,11 @@ Concurrent requests
        several key writes are in progress
    * - A write of ``QUOTA``, ``BORROW`` or ``LOW_WM`` while traffic flows
      - As for the key, for the credit decision
+   * - A write of ``RING_LAST`` while traffic flows
+     - A descriptor accepted after the write's B response wraps at the new
+       value, and one accepted 12 or more cycles before the write's address
+       and data were both presented at the old value. For those in between
+       the order is free
    * - A read of a counter in the cycle that it increments
      - The value before or after the increment. The order is free, and the
        event is counted exactly once
@@ -490,13 +509,19 @@ Concurrent requests
 TAP and memory BIST
 -------------------
 
-Memory BIST is started and read out through a TAP that follows IEEE 1149.1.
+Memory BIST is started and read out through a TAP. The TAP controller, the
+instruction register and the scans follow IEEE 1149.1, but the block is not
+a compliant device TAP. It has no boundary register, its ``IDCODE`` has no
+manufacturer code, and the instruction register and ``MBIST_CTRL`` load on
+the rising ``tck`` edge that leaves Update-IR or Update-DR.
+
 The instruction register is 4 bits long and captures 0b0001 in Capture-IR.
 ``tms`` and ``tdi`` are sampled on the rising edge of ``tck``, and ``tdo``
 changes on the falling edge. Every register is shifted least significant bit
 first, with ``tdi`` entering at the most significant bit of the selected
 register and ``tdo`` taken from bit 0. Outside Shift-IR and Shift-DR ``tdo``
-is driven low, not left floating. ``trst_n``, or five ``tck`` cycles with
+is driven low, not left floating, and ``trst_n`` drives it low at once.
+``trst_n``, or five ``tck`` cycles with
 ``tms`` high, puts the controller in Test-Logic-Reset, which selects
 ``IDCODE``.
 
@@ -511,7 +536,7 @@ is driven low, not left floating. ``trst_n``, or five ``tck`` cycles with
      - Update-DR
    * - 0b0000 (0x0)
      - ``EXTEST``
-     - Bypass, since the block has no boundary register
+     - Bypass
      - 1
      - 0
      - No effect
@@ -605,7 +630,7 @@ MBIST registers
    * - [1]
      - ``busy``
      - 1 from the start of a run through its drain, march and flush, until
-       ``done`` or a withdrawal
+       ``done`` or a withdrawal before the march's last read
    * - [2]
      - ``fail``
      - 1 when the fail bit of any record is 1
@@ -836,7 +861,8 @@ the records and the lock. A request withdrawn by a written 0 or by
 ``trst_n`` while the run drains abandons the run, and the ports reopen
 unless an earlier march since ``rst_n`` has touched the memories. A
 withdrawal during the march stops it, ``busy`` falls without ``done``, and
-the ports stay closed until ``rst_n``. A stopped run may be requested
+the ports stay closed until ``rst_n``. One that the core sees after the
+march's last read is ignored, and the run ends with ``done``. A stopped run may be requested
 again, with records cleared at its start. After ``done`` no request starts
 a run until ``rst_n``.
 

@@ -656,15 +656,13 @@ next capture reads it correctly.
 TAP
 ---
 
-The TAP follows the IEEE 1149.1 standard, sections on the TAP controller,
-the instruction register and the device identification register. The
-instruction codes, the ``IDCODE`` value and the status layout are those of
-the interface. The state and instruction registers take ``trst_n`` on
-asynchronous reset pins, and Test-Logic-Reset selects ``IDCODE``. One shift
-register of 184 bits serves every data register, entered at the length of
-the selected one, and ``tdo`` is driven from a falling-edge flip-flop. The
-block has no boundary register, so ``EXTEST`` and ``SAMPLE`` select the
-bypass register.
+The TAP is the one of the interface (TAP and memory BIST), which states
+where it departs from IEEE 1149.1. The instruction codes, the ``IDCODE``
+value and the status layout are those of the interface. The state and
+instruction registers take ``trst_n`` on asynchronous reset pins, and
+Test-Logic-Reset selects ``IDCODE``. One shift register of 184 bits serves
+every data register, entered at the length of the selected one, and ``tdo``
+is driven from a falling-edge flip-flop.
 
 Scan
 ----

@@ -7,7 +7,7 @@ one of 64 receive rings from a 128-entry indirection table, charges the
 group's credit, takes a buffer index from the group's cache and sends a
 160-bit completion to the DMA engine. Buffers come back four at a time. The
 block is flat (`kurrajong_rss`), in ASAP7 at 1.0 GHz, with eleven SRAM macros,
-16 scan chains, and memory BIST run through an IEEE 1149.1 TAP.
+16 scan chains, and memory BIST run through a TAP.
 
 ![units, memories and pin groups](runs/kurrajong_rss_units.png)
 

@@ -70,7 +70,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -no_splash -exit
 run_openroad = $(call grade_run,$(1),$(THREADS)) 2>&1 | tee $(LOG_DIR)/$(2).log
 
-.PHONY: all synth floorplan ir global_place place scan check-scan scan-sim scan-sim-fails check-floorplan check-floorplan-fails ci-place early picture function model ci clean mbist-sim mbist-sim-fails xcheck-sim xcheck-sim-fails slvt-share slvt-share-fails idle-power idle-power-fails clock-tree-power mbist-power mbist-power-fails check-registers check-registers-fails
+.PHONY: all synth floorplan ir global_place place scan check-scan scan-sim scan-sim-fails check-floorplan check-floorplan-fails ci-place early picture function model ci clean mbist-sim mbist-sim-fails xcheck-sim xcheck-sim-fails slvt-share slvt-share-fails idle-power idle-power-fails clock-tree-power mbist-power mbist-power-fails check-registers check-registers-fails random-seeds random-seeds-fails concurrency-sim concurrency-sim-fails
 .PHONY: cts global_route route eco final gds layout-picture unit-picture signoff FORCE
 
 all: gds
@@ -201,12 +201,11 @@ $(STAMP_DIR)/6_route: flow/detail_route.tcl flow/kit.tcl $(SDC_DIR)/flow.sdc $(S
 # Detailed routing has its own thread count, since it is most of the run and scales with threads;
 # the result depends on the count, so a run that is to repeat another gives the same one. The
 # default of 14 leaves one core of the project's 15-core machines to the rest. flow/kit.tcl sets the
-# session's thread count from THREADS, which overrides the -threads of the command line, so releases
-# 1.0 and 1.1 were in fact routed at THREADS (8); they keep that, and the speed grade passes
-# ROUTE_THREADS as THREADS to its detailed routing.
+# session's thread count from THREADS, which overrides the -threads of the command line, so the
+# stage passes ROUTE_THREADS as THREADS.
 ROUTE_THREADS ?= 14
 $(STAGE_DIR)/6_3_route.odb $(STAGE_DIR)/6_3_route.v $(STAGE_DIR)/6_3_route.def &: $(STAMP_DIR)/6_route
-	$(if $(GRADE),THREADS=$(ROUTE_THREADS) )$(call grade_run,flow/detail_route.tcl,$(ROUTE_THREADS)) 2>&1 | tee $(LOG_DIR)/6_2_detail_route.log
+	THREADS=$(ROUTE_THREADS) $(call grade_run,flow/detail_route.tcl,$(ROUTE_THREADS)) 2>&1 | tee $(LOG_DIR)/6_2_detail_route.log
 
 # ECO on the routed database, which makes 6_final: register clock nets over the slew bound split,
 # then electrical, setup and hold repair on extracted parasitics; only the nets that it changes are
@@ -365,7 +364,7 @@ handoff-fails: | $(TEST_DIR)
 	echo "handoff_lef and handoff_model rejected the damaged views, as they should"
 
 # every level from its sources to the stream, then the sign-off command and the project's own checks
-OWN_CHECKS ?= check-registers check-scan scan-sim mbist-sim xcheck-sim slvt-share idle-power mbist-power $(if $(GRADE),transitions grade-rtl-equiv)
+OWN_CHECKS ?= check-registers check-scan scan-sim mbist-sim xcheck-sim slvt-share idle-power mbist-power $(if $(GRADE),transitions grade-rtl-equiv,random-seeds concurrency-sim)
 signoff: gds final
 	status=0; \
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) || status=1; \
@@ -534,6 +533,35 @@ check-registers-fails: $(STAGE_DIR)/1_synth.v | $(TEST_DIR)
 	fi
 	echo "register_names rejected the renamed flop, as it should"
 
+# the bench's random test at seeds 1 to 200 on the RTL (design review R27 and R28)
+random-seeds: | $(TEST_DIR) $(LOG_DIR)
+	scripts/random_seeds --work $(TEST_DIR)/random_seeds --seeds 1-200 --jobs $(THREADS) | tee $(LOG_DIR)/random_seeds.log
+
+# with the credit write or the key reload taken back to before the mend, seed 184 or seed 26 must fail
+random-seeds-fails: | $(TEST_DIR)
+	for case in credit_write_early:rss_regs:184 key_reload_between_slices:rss_hash:26; do \
+	    IFS=: read -r name file seed <<< "$$case"; \
+	    mkdir -p $(TEST_DIR)/$$name; \
+	    patch -s -o - rtl/$$file.sv tests/cases/$$name.patch > $(TEST_DIR)/$$name/$$file.sv; \
+	    status=0; scripts/random_seeds --work $(TEST_DIR)/$$name/seeds --rtl-override $(TEST_DIR)/$$name \
+	        --seeds 184,26 --jobs 2 > $(TEST_DIR)/$$name/seeds.log || status=$$?; \
+	    if [ $$status -ne 1 ] || ! grep -q "^seed $$seed: BENCH FAIL" $(TEST_DIR)/$$name/seeds.log; then \
+	        echo "random_seeds did not fail seed $$seed with $$name (exit $$status)"; exit 1; \
+	    fi; \
+	    grep "^seed" $(TEST_DIR)/$$name/seeds.log; \
+	done
+	echo "random_seeds failed both unmended copies, as it should"
+
+# key and credit writes against traffic, at hash widths 96, 144 and 288
+concurrency-sim: $(RTL_FILES) tests/benches/concurrency_tb.sv | $(TEST_DIR) $(LOG_DIR)
+	scripts/concurrency_sim --work $(TEST_DIR)/concurrency | tee $(LOG_DIR)/concurrency_sim.log
+
+# the bench must reject a credit write that acts before an IPv6 descriptor accepted ahead of it decides,
+# and a key reload between the slices of one descriptor, each by its own rule, at widths 96 and 144
+concurrency-sim-fails: $(RTL_FILES) tests/benches/concurrency_tb.sv | $(TEST_DIR)
+	tests/cases/concurrency_unmended --work $(TEST_DIR)/concurrency_unmended | tee $(TEST_DIR)/concurrency_unmended.log
+	echo "concurrency_sim rejected the early credit write and the key reload between slices, as it should"
+
 # own checks on a netlist, the routed one by default
 CHECK_NETLIST ?= $(STAGE_DIR)/$(FINAL).v
 POWER_SPEF ?= $(if $(filter %$(FINAL).v,$(CHECK_NETLIST)),$(STAGE_DIR)/$(FINAL).spef)
@@ -639,7 +667,7 @@ model:
 # The steps of a group run side by side, each into its own log, which is printed when the group
 # ends: the function checks and the reference model beside the flow to global placement, whose
 # synthesis runs on one core, then the two checks that read the placed database.
-CI_GROUPS ?= function,model,ci-place check-floorplan-fails,early
+CI_GROUPS ?= function,model,ci-place check-floorplan-fails,early,random-seeds,concurrency-sim random-seeds-fails,concurrency-sim-fails
 CI_LOG_DIR = $(BUILD)/ci
 ci:
 	@mkdir -p $(CI_LOG_DIR); passed=0; failed=0; \

@@ -340,7 +340,11 @@ needs the key window of bits ``sW`` to ``sW + W + 30``. Each slice has its
 own window register of ``W + 31`` bits, loaded from the ``KEY`` registers
 after reset and on every key write. The window for the slice that will be
 presented next is selected a cycle early into one working window register,
-so that the AND terms take the key straight from a register.
+so that the AND terms take the key straight from a register. Neighbouring
+windows share 31 key bits, so a reload waits while a descriptor is between
+its slices, and the working window for the next first slice is then loaded
+from the ``KEY`` registers on the same edge. Every slice of a descriptor
+thus hashes with one key.
 
 Stage 1 splits each hash bit into partial sums over groups of 24 input bits
 (six partials at a width of 144). Stage 2 XORs the partials and, for a later
@@ -413,6 +417,12 @@ accepted in cycle ``r`` reaches the counts in cycle ``r + 2``, summed with
 the delivery decided in the cycle before and clamped once. A refill arrival
 is counted in the cycle that it reaches the cache. The counts that the
 status registers show lag by up to two cycles.
+
+The decision of an IPv6 descriptor comes 3 + 288 / ``HASH_WIDTH`` cycles
+after acceptance, up to six, against four for IPv4. ``rss_regs`` therefore
+writes ``QUOTA``, ``BORROW`` and ``LOW_WM`` two cycles after the other
+registers, so that a descriptor accepted before such a write was presented
+decides on the old value, and one accepted after the B response on the new.
 
 .. list-table:: Credit loop budget at SS, estimate
    :header-rows: 1

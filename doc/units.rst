@@ -104,7 +104,8 @@ Hash to table lookup to credit
 ``hash_value[31:0]``, ``hash_ipv6``, ``hash_length[15:0]``,
 ``hash_tag[31:0]``. It takes ``key[319:0]`` (key bit 0 in ``key[319]``)
 and ``key_write``, a one-cycle pulse after any ``KEYn`` write, and loads its
-key window registers from ``key`` on the pulse and after reset.
+key window registers from ``key`` after reset and after the pulse, as soon
+as no descriptor is between its slices.
 
 ``rss_itable`` registers the lookup and gives, at stage 4, ``lk_valid``,
 ``lk_group[3:0]``, ``lk_ring[5:0]``, ``lk_hash[31:0]``, ``lk_ipv6``,
@@ -298,6 +299,8 @@ acknowledge until the request falls. Its edge detectors reset to 0. It
 drives ``key``, ``key_write``, ``cfg_quota``, ``cfg_borrow``,
 ``cfg_low_wm``, ``cfg_ring_last`` and the table port, and takes every
 status and event signal above, ``init_done`` and ``mbist_lock``.
+``cfg_quota``, ``cfg_borrow`` and ``cfg_low_wm`` change two cycles after
+the edge on which the other registers take a write.
 
 Test
 ----

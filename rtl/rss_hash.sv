@@ -35,8 +35,10 @@ module rss_hash #(
   logic                  unit_clock;
   logic                  unit_enable;
   logic                  reload;
+  logic                  load_pending;
+  logic                  load_wanted;
+  logic                  between_slices;
   logic                  window_load;
-  logic                  window_fresh;
   logic [WINDOW-1:0]     window [SLICES];
   logic [WINDOW-1:0]     key_window;
   logic [GROUP-1:0]      terms [PARTS][32];
@@ -53,7 +55,7 @@ module rss_hash #(
   logic                  unused_key;
 
   // unit clock
-  assign unit_enable = ing_valid | partial_valid | hash_valid | key_write | reload | window_fresh | ~rst_n;
+  assign unit_enable = ing_valid | partial_valid | hash_valid | key_write | reload | load_pending | ~rst_n;
 
   rss_clock_gate u_clock_gate (
     .clk         (clk),
@@ -62,17 +64,23 @@ module rss_hash #(
     .gated_clock (unit_clock)
   );
 
-  // key windows, reloaded after reset and after every key write
-  assign window_load = key_write | reload;
+  // Key windows, reloaded after reset and after every key write. Neighbouring
+  // windows share 31 key bits, so a reload waits while a descriptor is between
+  // its slices: every slice of one descriptor then hashes with the same key
+  // (interface, Concurrent requests). Slices of a descriptor come in
+  // consecutive cycles.
+  assign between_slices = ing_valid & ~ing_last;
+  assign load_wanted    = key_write | load_pending | reload;
+  assign window_load    = load_wanted & ~between_slices;
 
   always_ff @(posedge unit_clock) begin
     if (!rst_n) begin
       reload       <= 1'b1;
-      window_fresh <= 1'b0;
+      load_pending <= 1'b0;
     end
     else begin
       reload       <= 1'b0;
-      window_fresh <= window_load;
+      load_pending <= load_wanted & between_slices;
     end
   end
 
@@ -89,7 +97,9 @@ module rss_hash #(
 
   // window of the slice presented next cycle
   // Selecting it a cycle early keeps the slice multiplexer out of the tree,
-  // so the key reaches the AND terms straight from a register.
+  // so the key reaches the AND terms straight from a register. A reload comes
+  // only before a first slice, and then takes the first window from the key
+  // itself, as the windows load on the same edge.
   if (SLICES == 1) begin : g_single
     assign key_window = window[0];
   end
@@ -97,16 +107,16 @@ module rss_hash #(
     logic [WINDOW-1:0] window_next;
 
     always_comb begin
-      window_next = window[0];
+      window_next = window_load ? key[319 -: WINDOW] : window[0];
       for (int s = 1; s < SLICES; s++) begin
-        if (ing_valid & ~ing_last & (ing_slice_index == 2'(s - 1))) begin
+        if (between_slices & (ing_slice_index == 2'(s - 1))) begin
           window_next = window[s];
         end
       end
     end
 
     always_ff @(posedge unit_clock) begin
-      if (ing_valid | window_fresh) begin
+      if (ing_valid | window_load) begin
         key_window <= window_next;
       end
     end

@@ -77,6 +77,9 @@ module rss_regs (
   logic          write_events;
   logic          write_readonly;
   logic          write_config;
+  logic          write_credit;
+  logic [1:0]    credit_delay;
+  logic          credit_fire;
   logic [13:0]   quota_value;
 
   logic          read_request;
@@ -147,6 +150,7 @@ module rss_regs (
   assign write_events   = (write_addr[9:3] == 7'b0100000);
   assign write_readonly = (write_addr == 10'd0) | (write_addr == 10'd1) | (write_addr == 10'd4) | (write_addr == 10'd5) | (write_addr[9:4] == 6'd4) | (write_addr[9:4] == 6'd5);
   assign write_config   = write_misc | write_key | write_quota | write_borrow;
+  assign write_credit   = (write_addr == 10'd3) | write_quota | write_borrow;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,10 +180,27 @@ module rss_regs (
     end
   end
 
+  // The credit decision of an IPv6 descriptor comes up to six cycles after
+  // its acceptance, so LOW_WM, QUOTA and BORROW take a write two cycles after
+  // the other registers. A descriptor accepted before the write reached the
+  // block then decides on the old value (interface, Concurrent requests).
+  // The write's address and data hold still until the next request, which
+  // comes after the acknowledge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_delay <= 2'd0;
+    end
+    else begin
+      credit_delay <= {credit_delay[0], write_fire & write_credit};
+    end
+  end
+
+  assign credit_fire = credit_delay[1];
+
   // configuration registers
   rss_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (~rst_n | (write_fire & write_config)),
+    .enable      (~rst_n | (write_fire & write_config) | credit_fire),
     .test_enable (scan_en),
     .gated_clock (config_clock)
   );
@@ -197,23 +218,23 @@ module rss_regs (
         cfg_borrow[14*g +: 14] <= 14'd0;
       end
     end
-    else if (write_fire) begin
-      if (write_addr == 10'd2) begin
+    else begin
+      if (write_fire & (write_addr == 10'd2)) begin
         cfg_ring_last <= write_data[15:0];
       end
-      if (write_addr == 10'd3) begin
-        cfg_low_wm <= write_data[13:0];
-      end
       for (int n = 0; n < 10; n++) begin
-        if (write_key & (write_addr[3:0] == 4'(n))) begin
+        if (write_fire & write_key & (write_addr[3:0] == 4'(n))) begin
           key[319 - 32*n -: 32] <= write_data;
         end
       end
+      if (credit_fire & (write_addr == 10'd3)) begin
+        cfg_low_wm <= write_data[13:0];
+      end
       for (int g = 0; g < 16; g++) begin
-        if (write_quota & (write_addr[3:0] == 4'(g))) begin
+        if (credit_fire & write_quota & (write_addr[3:0] == 4'(g))) begin
           cfg_quota[14*g +: 14] <= quota_value;
         end
-        if (write_borrow & (write_addr[3:0] == 4'(g))) begin
+        if (credit_fire & write_borrow & (write_addr[3:0] == 4'(g))) begin
           cfg_borrow[14*g +: 14] <= write_data[13:0];
         end
       end

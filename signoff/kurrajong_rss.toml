@@ -4,3 +4,10 @@ include = ["signoff/kurrajong_rss.limits.toml", "signoff/kurrajong_rss_common.to
 synth = "build/kurrajong_rss/1_synth.v"
 odb = "build/kurrajong_rss/6_final.odb"
 gds = "build/kurrajong_rss/6_final.gds"
+
+# the random run at the seeds that met the credit and key races of design review R27 and R28
+[[extra_bench]]
+top = "kurrajong_rss_tb"
+files = ["model/rss_ref_pkg.sv", "tb/kurrajong_rss_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=random +seed=184", "+test=random +seed=26"]

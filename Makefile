@@ -139,7 +139,7 @@ $(STAMP_DIR)/2_floorplan: flow/floorplan.tcl flow/power_grid.tcl flow/pins.tcl f
 $(STAGE_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan
 	$(call run_openroad,flow/floorplan.tcl,2_floorplan)
 
-# static drop on the floorplan grid at the estimated full-load power
+# static drop on the floorplan grid at a placeholder power, with no verdict
 IR_STAGE ?= 2_floorplan
 ir: $(REPORT_DIR)/ir_$(IR_STAGE).log
 
@@ -281,6 +281,13 @@ HANDOFF_MODE_CORNERS = $(if $(GRADE),$(HANDOFF_CORNERS))
 HANDOFF_DIR = $(HANDOFF_SOURCE)/handoff
 HANDOFF_LOGS = $(HANDOFF_SOURCE)/logs
 HANDOFF_CORNERS = SS TT FF
+# the hand-off's drop is taken at the signed-off workloads: full load from the sign-off run of the
+# release's configuration, MBIST from make mbist-power on the same database, and the standard cells'
+# share of full load from make idle-power on the netlist
+HANDOFF_CONFIG = $(if $(filter 1.1,$(RELEASE)),signoff/$(TOP)_margin.toml,signoff/$(LEVEL).toml)
+HANDOFF_FULL_LOAD = $(BUILD)/signoff/$(basename $(notdir $(HANDOFF_CONFIG)))/report.json
+HANDOFF_MBIST = $(HANDOFF_SOURCE)/mbist_power/signoff/report.json
+HANDOFF_IDLE_POWER = $(HANDOFF_LOGS)/idle_power.log
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_SOURCE)/$(HANDOFF_FINAL).,odb v def spef gds) $(addprefix $(STAGE_DIR)/,4_scan_chains.txt VDD.vsrc VSS.vsrc)
 STA ?= sta -no_splash -exit
 handoff_env = HANDOFF_DIR=$(HANDOFF_DIR) DEF=$(HANDOFF_SOURCE)/$(HANDOFF_FINAL).def STAGE_DIR=$(HANDOFF_SOURCE) FINAL=$(HANDOFF_FINAL)
@@ -305,8 +312,15 @@ handoff:
 	for file in $(HANDOFF_INPUTS); do \
 	    test -f $$file || { echo "$$file is missing: run make final gds first, or make margin-final margin-gds for RELEASE=1.1"; exit 1; }; \
 	done
-	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_LOGS)
+	-if [ ! $(HANDOFF_IDLE_POWER) -nt $(HANDOFF_SOURCE)/$(HANDOFF_FINAL).v ]; then \
+	    $(MAKE) --no-print-directory idle-power CHECK_NETLIST=$(HANDOFF_SOURCE)/$(HANDOFF_FINAL).v POWER_SPEF=$(HANDOFF_SOURCE)/$(HANDOFF_FINAL).spef \
+	        LOG_DIR=$(HANDOFF_LOGS) TEST_DIR=$(HANDOFF_SOURCE)/tests -o $(HANDOFF_SOURCE)/$(HANDOFF_FINAL).v; \
+	fi
+	scripts/ir_power --config $(HANDOFF_CONFIG) --database $(HANDOFF_SOURCE)/$(HANDOFF_FINAL).odb \
+	    --full-load $(HANDOFF_FULL_LOAD) --mbist $(HANDOFF_MBIST) --idle-power $(HANDOFF_IDLE_POWER) \
+	    --netlist $(HANDOFF_SOURCE)/$(HANDOFF_FINAL).v --spef $(HANDOFF_SOURCE)/$(HANDOFF_FINAL).spef | tee $(HANDOFF_LOGS)/ir_power.env
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(addprefix $(HANDOFF_DIR)/,checks logs liberty/constraints spef constraints timing ir simulation)
 	cp $(HANDOFF_SOURCE)/$(HANDOFF_FINAL).gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(HANDOFF_SOURCE)/$(HANDOFF_FINAL).v $(HANDOFF_DIR)/$(TOP).v
@@ -334,7 +348,8 @@ handoff:
 	    MODE=$$mode CORNER=$$corner REPORT_DIR=$(HANDOFF_DIR)/timing $(handoff_env) VIEW=mode $(call grade_run,flow/handoff.tcl,$(THREADS)) 2>&1 \
 	        | tee $(HANDOFF_DIR)/logs/mode_$${mode}_$$corner.log; \
 	done; done
-	IR_DATABASE=$(HANDOFF_SOURCE)/$(HANDOFF_FINAL).odb REPORT_DIR=$(HANDOFF_DIR)/ir $(OPENROAD) -threads $(THREADS) flow/ir.tcl 2>&1 | tee $(HANDOFF_DIR)/ir/ir.log
+	env $$(cat $(HANDOFF_LOGS)/ir_power.env) IR_DATABASE=$(HANDOFF_SOURCE)/$(HANDOFF_FINAL).odb REPORT_DIR=$(HANDOFF_DIR)/ir \
+	    $(OPENROAD) -threads $(THREADS) flow/ir.tcl 2>&1 | tee $(HANDOFF_DIR)/ir/ir.log
 	-$(handoff_env) klayout -b -r scripts/handoff_gds.py > $(HANDOFF_DIR)/logs/read_gds.log 2>&1
 	-$(handoff_env) $(OPENROAD) scripts/handoff_lef.tcl > $(HANDOFF_DIR)/logs/read_lef.log 2>&1
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_read_corner,$(corner)))
@@ -362,6 +377,26 @@ handoff-fails: | $(TEST_DIR)
 	if ! grep -q '^$(TOP).lef FAIL' $(TEST_DIR)/handoff_bad/checks/results.txt; then echo "handoff_lef passed the truncated abstract"; exit 1; fi
 	if ! grep -q '^liberty/$(TOP)_SS.lib FAIL' $(TEST_DIR)/handoff_bad/checks/results.txt; then echo "handoff_model passed the model without ret_ready"; exit 1; fi
 	echo "handoff_lef and handoff_model rejected the damaged views, as they should"
+
+# on the IR report of make handoff, the summary must reject a condition without its factor and a
+# drop over the limit that still reads PASS
+.PHONY: handoff-ir-fails
+handoff-ir-fails: | $(TEST_DIR)
+	for bad in unscaled over; do \
+	    rm -rf $(TEST_DIR)/handoff_$$bad; mkdir -p $(TEST_DIR)/handoff_$$bad/ir; \
+	    cp $(HANDOFF_DIR)/ir/ir_VDD.csv $(HANDOFF_DIR)/ir/ir_VSS.csv $(TEST_DIR)/handoff_$$bad/ir/; \
+	done
+	sed 's/^power condition: [0-9.]* times /power condition: /' $(HANDOFF_DIR)/ir/ir.log > $(TEST_DIR)/handoff_unscaled/ir/ir.log
+	sed 's/^VDD worst drop .*/VDD worst drop 22.40 mV, 3.20% of 0.7 V, at 1.25 times full load, limit 3%: PASS/' \
+	    $(HANDOFF_DIR)/ir/ir.log > $(TEST_DIR)/handoff_over/ir/ir.log
+	for bad in unscaled over; do \
+	    if cmp -s $(HANDOFF_DIR)/ir/ir.log $(TEST_DIR)/handoff_$$bad/ir/ir.log; then echo "the $$bad report equals the hand-off's"; exit 1; fi; \
+	    scripts/handoff_summary $(TEST_DIR)/handoff_$$bad --top $(TOP) --corners $(HANDOFF_CORNERS) --modes $(MODES) \
+	        > $(TEST_DIR)/handoff_$$bad/summary.txt || true; \
+	    grep '^ir/' $(TEST_DIR)/handoff_$$bad/summary.txt; \
+	    if ! grep -q '^ir/ .*  FAIL  ' $(TEST_DIR)/handoff_$$bad/summary.txt; then echo "handoff_summary passed the $$bad IR report"; exit 1; fi; \
+	done
+	echo "handoff_summary rejected the unscaled and the over-limit IR report, as it should"
 
 # every level from its sources to the stream, then the sign-off command and the project's own checks
 OWN_CHECKS ?= check-registers check-scan scan-sim mbist-sim xcheck-sim slvt-share idle-power mbist-power $(if $(GRADE),transitions grade-rtl-equiv,random-seeds concurrency-sim)
@@ -642,6 +677,26 @@ check-floorplan-fails: $(STAGE_DIR)/3_1_global.odb | $(TEST_DIR)
 	    echo "check_floorplan rejected the unmirrored memory, as it should"; \
 	fi
 
+# bump feed points of the sign-off power file, which every configuration includes, from the floorplan stage
+POWER_FILE = signoff/$(TOP)_power.toml
+.PHONY: power-sources power-sources-check power-sources-check-fails
+power-sources: $(STAGE_DIR)/2_floorplan.odb
+	scripts/power_sources --floorplan $(STAGE_DIR)/power_sources.toml --config $(POWER_FILE)
+
+power-sources-check: $(STAGE_DIR)/2_floorplan.odb
+	scripts/power_sources --check --floorplan $(STAGE_DIR)/power_sources.toml --config $(POWER_FILE)
+
+# the check must reject a power file whose first feed point lies on another layer
+power-sources-check-fails: $(STAGE_DIR)/2_floorplan.odb | $(TEST_DIR)
+	sed '0,/^    \["[^"]*"/s//    ["M1"/' $(POWER_FILE) > $(TEST_DIR)/power_moved.toml
+	if cmp -s $(POWER_FILE) $(TEST_DIR)/power_moved.toml; then echo "the damaged copy equals $(POWER_FILE)"; exit 1; fi
+	status=0; scripts/power_sources --check --floorplan $(STAGE_DIR)/power_sources.toml --config $(TEST_DIR)/power_moved.toml \
+	    > $(TEST_DIR)/power_moved.log || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q 'FAIL' $(TEST_DIR)/power_moved.log; then \
+	    echo "power_sources passed the moved feed point (exit $$status)"; exit 1; \
+	fi
+	echo "power_sources rejected the moved feed point, as it should"
+
 # continuous integration: through global placement, then the floorplan and scan targets
 ci-place: $(STAGE_DIR)/3_1_global.odb
 	$(MAKE) check-floorplan CHECK_DATABASE=$(STAGE_DIR)/3_1_global.odb
@@ -667,7 +722,7 @@ model:
 # The steps of a group run side by side, each into its own log, which is printed when the group
 # ends: the function checks and the reference model beside the flow to global placement, whose
 # synthesis runs on one core, then the two checks that read the placed database.
-CI_GROUPS ?= function,model,ci-place check-floorplan-fails,early,random-seeds,concurrency-sim random-seeds-fails,concurrency-sim-fails
+CI_GROUPS ?= function,model,ci-place check-floorplan-fails,early,random-seeds,concurrency-sim,power-sources-check random-seeds-fails,concurrency-sim-fails
 CI_LOG_DIR = $(BUILD)/ci
 ci:
 	@mkdir -p $(CI_LOG_DIR); passed=0; failed=0; \

@@ -314,31 +314,36 @@ and the test or run that covers it.
      - the grade's tree stage: port registers from -19.1 to +24.0 ps
        about the mean, setup +10.3 ps at SS (``runs/speed_grade.rst``)
    * - R27
-     - A ``QUOTA``, ``BORROW`` or ``LOW_WM`` write presented up to two
-       cycles after a descriptor is accepted reaches that descriptor's
-       credit decision, against the interface document's concurrency
-       rule. The bench's random run with seed 7 passes at 1.0 ns by
-       chance and fails at 909 ps; with seeds 1 to 200 at 1.0 ns, 46
-       runs fail, 7 of them this way
+     - A ``QUOTA``, ``BORROW`` or ``LOW_WM`` write presented just after an
+       IPv6 descriptor's acceptance edge (or one cycle later at width 96)
+       reached that descriptor's credit decision, against the interface's
+       concurrency rule. The configuration registers changed four cycles
+       after the write reached the core, and an IPv6 decision comes
+       3 + 288 / ``HASH_WIDTH`` cycles after acceptance (six at width 96,
+       five at 144)
      - serious
-     - Open. The RTL is frozen and the bench locked; the fix is either the
-       credit configuration delayed by the acceptance-to-decision
-       pipeline or the rule restated, for every release
-     - the grade's bench, its coverage, mutants and gate simulation stay
-       open in ``signoff/pending`` (``runs/speed_grade.rst``)
+     - ``rss_regs`` writes the three registers two cycles after the
+       others, so the decision of a descriptor accepted before the write
+       was presented sees the old value, and one accepted after the B
+       response the new value. The credit loop is unchanged
+     - ``make concurrency-sim`` (credit writes from 14 cycles before to 12
+       after IPv4 and IPv6 descriptors, both directions, widths 96, 144
+       and 288) and ``make random-seeds`` (bench run test=random, seeds 1
+       to 200, among them 184); each fails with the fault restored
+       (``-fails`` targets, ``runs/concurrency_repair.rst``)
    * - R28
-     - A runtime write of ``KEY3`` or ``KEY6`` while IPv6 traffic flows
-       can give one IPv6 descriptor a hash from neither key. The hash
-       stage loads each slice's key window a cycle ahead, and the
-       overlapping windows reload between two slices of one descriptor,
-       which then mixes old and new bits of one key word and may go to
-       the wrong ring. It causes 39 of the 46 failing random runs with
-       seeds 1 to 200 at 1.0 ns
+     - A ``KEY3`` or ``KEY6`` write during IPv6 traffic at width 96
+       (``KEY4`` or ``KEY5`` at 144) gave one descriptor a hash from
+       neither key. Neighbouring key windows share 31 bits, all windows
+       reloaded together on the write, and the working window of a later
+       slice was loaded after the reload while the first slice had used
+       the old bits
      - serious
-     - Open. A window reload waits for the last slice of a descriptor,
-       and the slice after it loads from the new key; with the RTL
-       frozen, this is a change for a later release, with a bench case
-       of ``KEY3`` and ``KEY6`` writes during back-to-back IPv6 traffic
-     - traced on seed 26 at 1.0 ns with a probe bound into the block
-       (bench, model and RTL unchanged); every hash failure of the 200
-       seeds is of this kind (``runs/speed_grade.rst``)
+     - ``rss_hash`` holds a window reload while a descriptor is between
+       its slices, and on the reload loads the next first slice's working
+       window from the key registers, so every slice of a descriptor uses
+       one key
+     - ``make concurrency-sim`` (twelve writes of each key word against
+       back-to-back IPv6 traffic at every slice phase, widths 96, 144 and
+       288) and ``make random-seeds`` (seed 26 among them); each fails
+       with the fault restored (``runs/concurrency_repair.rst``)

@@ -270,13 +270,18 @@ allot the block this 3% and budget its own levels separately. In the
 eighth route, the signed-off one, the full-load workload draws 80.48 mW at
 TT and the MBIST march 72.26 mW. At 80.48 mW the block's own drop is 1.90%
 on VDD (13.3 mV) and 1.83% on VSS, about 2.38% when scaled to 1.25 times.
+The sign-off command and the flow's own IR analysis feed each rail at
+points under the landing pads of the frozen outline, in the bump rows at
+y = 22.090, 72.090 and 122.090 um given above.
 
 The kit gives the memories a typical timing view only. Every path through a
 memory is timed on that view at both corners with a derate of 10%, so the
-memories' timing margins are estimates. The memory power is taken as the
-specification's figure for each macro (3 mW for each 256x64, 2 mW for
-each 128x64 and 2 mW for the 64x64), so the block's full-load and MBIST
-power, its static drop and the bump currents are estimates too.
+memories' timing margins are estimates. The workload figures count each
+memory at the power of its Liberty view on the workload (about 39 mW for
+the eleven at 1.0 GHz) plus the specification's figure (3 mW for each
+256x64, 2 mW for each 128x64 and 2 mW for the 64x64), so the block's
+full-load and MBIST power, its static drop and the bump currents are
+estimates that lie on the high side.
 
 Test access
 -----------
@@ -376,7 +381,18 @@ flat.
      - Scan input, output and length of each chain
    * - Reports
      - Timing of every mode (setup at SS, hold at FF, electrical checks and
-       clock skew), and the flow's static IR report of each rail at the
-       flow's own power estimate, which lies below the sign-off workload's
+       clock skew), and the flow's static IR report of each rail at 1.25
+       times the signed-off workload, the larger of full load and MBIST.
+       The standard cells draw 1.25 times the workload's standard-cell
+       power from the idle-power check, spread over the logic cells by
+       area. The memories draw 1.25 times the rest of the workload, shared
+       in proportion to the specification's figures. When MBIST is the
+       larger, the standard cells keep the full-load figure, because the
+       MBIST power check gives a total only, and the report says so. The
+       report gives both parts, the total, the factor and the source of
+       each figure, and for each rail the worst drop in mV and as a share
+       of the supply with its verdict against 3%. The hand-off stops when a
+       workload or standard-cell figure is missing, and its summary fails
+       the IR report when the condition is missing or a rail fails
    * - Simulation logs
      - Netlist simulations of scan shift and of MBIST

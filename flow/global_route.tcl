@@ -27,8 +27,9 @@ puts [slack_summary]
 # about 5 ps for a top that times the block flat. GRT_HOLD_MARGIN sets another margin (the speed
 # grade, which aims at 10 ps at FF in sign-off).
 # The slew margin covers nets that the global routes take as short, such as the MBIST expected
-# data across the free-list memories, which came out at 379 ps against the 320 ps limit once routed.
-repair_design -slew_margin 25 -cap_margin 20
+# data across the free-list memories, which came out at 379 ps against the 320 ps limit once routed
+# with no margin, and a 109-pin net of the same logic at 341 ps with a margin of 25%.
+repair_design -slew_margin 40 -cap_margin 20
 
 # memory clock drivers, where GRT_MEMORY_SLEW gives their slew bound in ps (the speed grade)
 if {[info exists ::env(GRT_MEMORY_SLEW)]} {

@@ -85,6 +85,33 @@ port, in the func mode (``scripts/clock_insertion.tcl``, one corner a
 session, on each database's extracted SPEF). The memories are clocked
 ahead of the registers for their input hold.
 
+.. list-table:: Clock insertion delay of the ninth route (commit 0941ca5), earliest, mean and latest (ps)
+   :header-rows: 1
+
+   * - Path
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to register clock pins (8,288)
+     - 399.1, 426.9, 495.7
+     - 288.5, 311.8, 362.3
+     - 226.8, 247.1, 289.6
+   * - ``ctrl_clk`` to register clock pins (103)
+     - 451.6, 462.3, 492.2
+     - 326.1, 334.1, 345.4
+     - 252.8, 259.4, 266.6
+   * - ``clk`` to memory clock pins (14)
+     - 374.9, 403.5, 422.3
+     - 270.0, 287.2, 299.8
+     - 210.4, 221.5, 230.4
+
+In the ninth route the control tree's mean arrival lies 35.4 ps after the
+core tree's at SS, 22.3 ps at TT and 12.3 ps at FF, against the 30 ps that
+the specification sets for the two trees (Clock trees). Sign-off timing,
+which includes that skew on every path between the two clocks, passes in
+every mode at every corner. A top that balances its own tree to the
+block's should take the insertion delays of this table.
+
 .. list-table:: Clock insertion delay of release 1.0, earliest, mean and latest (ps)
    :header-rows: 1
 
@@ -260,16 +287,21 @@ run east to west at the same width and pitch.
        rows at y = 22.090, 72.090 and 122.090 um, VDD at the south-west
        bump, six a rail
    * - Current at 1.25 times full load
-     - About 144 mA a rail, 24 mA a bump (from 80.48 mW at 0.7 V)
+     - About 143 mA a rail, 24 mA a bump (from 80.32 mW at 0.7 V)
 
 The block's static drop is held to 3% of each rail at 1.25 times its larger
 power (full load), measured from its bump pads to its cells. That is the
 block's share of the chip's static drop budget. The drop of the package,
 bumps and any chip-level grid above the pads adds to it, so the chip must
 allot the block this 3% and budget its own levels separately. In the
-eighth route, the signed-off one, the full-load workload draws 80.48 mW at
-TT and the MBIST march 72.26 mW. At 80.48 mW the block's own drop is 1.90%
-on VDD (13.3 mV) and 1.83% on VSS, about 2.38% when scaled to 1.25 times.
+ninth route (commit 0941ca5) the full-load workload draws 80.32 mW at
+TT and the MBIST march 72.25 mW. At 80.32 mW sign-off reads the
+block's own drop as 1.70% on VDD (11.9 mV) and 1.82% on VSS (12.7 mV),
+about 2.12% and 2.27% when scaled to 1.25 times. The hand-off's IR
+report is taken at 1.25 times full load (100.40 mW) and reads
+13.90 mV (1.99%) on VDD and 14.20 mV (2.03%) on VSS. The flow's analysis
+spreads the cells' power by area, where sign-off takes each cell's own
+power, so a chip budget should take the larger, sign-off's scaled 2.27%.
 The sign-off command and the flow's own IR analysis feed each rail at
 points under the landing pads of the frozen outline, in the bump rows at
 y = 22.090, 72.090 and 122.090 um given above.
@@ -350,9 +382,10 @@ one register for both corners (``u_regs.return_event`` for the core
 clock's ports in shift), where sign-off names one per corner
 (``u_regs.cfg_borrow[137]`` at FF). An integrator who times the block's
 ports at one corner should expect port slack to move by a few picoseconds
-with the reference (see the margin ECO's record). Release 1.0's views stay
-as released; release 1.1's supersede them for a top that times the block
-flat.
+with the reference (see the margin ECO's record). Releases 1.0 and 1.1
+carry the credit and key races of design review R27 and R28. The ninth
+route's views (commit 0941ca5, ``runs/handoff/summary.txt``, 22 of 22 read back)
+supersede both for a new integration.
 
 .. list-table::
    :header-rows: 1

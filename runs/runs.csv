@@ -33,3 +33,7 @@ release 1.1 (clean clone of bdaa7d7: make margin-signoff; signoff run --release;
 speed grade attempt 1 (1.0 flow at 909 ps; 26 ps hold margin),96,global route,54030,66150,181.872 x 139.860,53.0,-33.32,-2502.73,14.14,0,not run,,speed_grade.rst
 speed grade attempt 4 (completion ready late select; setup again after hold),96,global route,54173,66405,181.872 x 139.860,53.0,-11.22,-34.65,25.40,0,not run,,speed_grade.rst
 speed grade attempt 4 (routed; one OR2 to SLVT in place; development run at e85b9ee),96,signoff whole run,54173,66732,181.872 x 139.860,53.0,1.56,0,14.78,0,0,9718.6,speed_grade.rst
+ninth route first layout (RTL mends of R27 and R28; slew margin 25%),96,global route,54531,,181.872 x 139.860,53.0,4.68,0,13.39,0,not run,,concurrency_repair.rst
+ninth route first layout (ECO found net3080 at 341.3 ps; stopped in the ECO's incremental route),96,detailed route,54531,,181.872 x 139.860,53.0,16.63,0,2.86,0,not run,,concurrency_repair.rst
+ninth route (global-route slew margin 40%),96,global route,54531,,181.872 x 139.860,53.0,4.67,0,12.75,0,not run,,concurrency_repair.rst
+ninth route (signed off at 0941ca5),96,signoff whole run,54531,62064,181.872 x 139.860,53.0,12.34,0,3.70,0,0,9297.4,concurrency_repair.rst

@@ -11,7 +11,7 @@ block is flat (`kurrajong_rss`), in ASAP7 at 1.0 GHz, with eleven SRAM macros,
 
 ![units, memories and pin groups](runs/kurrajong_rss_units.png)
 
-Eighth route (`make unit-picture` on the signed-off routed database):
+Ninth route (`make unit-picture` on the signed-off routed database):
 registers coloured by unit, other cells grey, the eleven memories dark,
 and the pin groups on their edges. Descriptors enter on the west edge and
 completions leave on the east, returns come in on the south between the
@@ -19,17 +19,63 @@ free-list pairs, and the AXI4-Lite, TAP, scan and clock pins sit on the
 north. The routed layout of the same route, without the M8 and M9 grid, is
 in `runs/kurrajong_rss_layout.png` (`make layout-picture`).
 
+## Current design: the ninth route
+
+The ninth route is the block laid out from synthesis at commit 0941ca5
+with two RTL mends for the interface's concurrency rules (interface,
+Concurrent requests; design review R27 and R28, commit 8c5e567), the bump
+feed points of the frozen outline in the sign-off power file, and a
+hand-off IR report at 1.25 times the signed-off workload
+(`runs/concurrency_repair.rst`).
+
+- `QUOTA`, `BORROW` and `LOW_WM` take a write two cycles after the other
+  registers, so a descriptor accepted before the write was presented
+  decides on the old value even as an IPv6 descriptor at width 96, whose
+  decision comes six cycles after acceptance.
+- The hash stage holds a key window reload while a descriptor is between
+  its slices, so every slice of a descriptor hashes with one key.
+- `make random-seeds` runs the bench's random test at seeds 1 to 200 and
+  `make concurrency-sim` a directed bench at widths 96, 144 and 288. Both
+  pass, and both fail with either fault restored (`-fails` targets).
+  Before the mends, 46 of the 200 seeds failed at 1.0 ns.
+- The sign-off power file's feed points now come from the floorplan stage
+  (`make power-sources`, checked in CI). They had been written for the
+  die before freeze, 0.54 um lower.
+
+The ninth route was laid out with the files of commit 0941ca5 in an
+empty build folder (synthesis to GDS in 2 h 7 min of run time, detailed
+routing 54 min at 14 threads). Its stages up to the clock tree are those
+of a first layout, whose ECO stage met the incremental routing fault of
+design review R22 and was stopped; the global-route stage's slew margin
+was then raised and the flow run again from global routing (the run
+record gives both). `signoff run signoff/kurrajong_rss.toml -j 8 --record` ended in
+SIGNOFF PASS (28 passed) at the same commit, every own check passed on
+its netlist, and `make handoff` built and read back its views
+(22 of 22 read back, `runs/handoff/summary.txt`). One target of the
+specification is missed: the control tree arrives 35.4 ps after the core
+tree at SS against 30 ps (Known weaknesses). The ninth route has not been
+released from a clean clone.
+
+Releases 1.0, 1.1 and the speed grade's development run were built from
+the RTL before the mends and carry both faults. They rebuild at their own
+commits: release 1.0 at 81ec68f, release 1.1 (`make margin` and `make
+margin-signoff`, the ECO scripts in `eco/`) at bdaa7d7, and the grade's
+run (`make signoff GRADE=1100mhz`) at e85b9ee. At the current commit those
+targets would build on the ninth route's RTL and database, which is not
+what they were written for; they stay in the tree as the record of those
+releases, outside the default build and CI.
+
 ## Release 1.0
 
 Release 1.0 is commit 81ec68f. From a clean clone with an empty build
 folder and an empty `HOME`, `make signoff` (ECO stage included) ended in
 SIGNOFF PASS with every own check passing, `make handoff` built and read
-back every view (22 passed, `runs/handoff/summary.txt`), and `signoff run
+back every view (22 passed, `runs/handoff/summary.txt` at that commit), and `signoff run
 signoff/kurrajong_rss.toml --release` ended in SIGNOFF PASS
 (`runs/closure.rst`, section Release run). Nothing of release 1.0 is listed in
 `signoff/pending`. The release run's files equal the eighth route's, and
 of its 153 sign-off figures only the RTL simulation's run time differs,
-so the table of targets below holds for the release. The clone lay outside the
+so the eighth route's figures (`runs/closure.rst`) hold for the release. The clone lay outside the
 project's folder, where the sign-off command finds no lock to compare, so
 its lock check was not applicable; the eighth route's run passed it with
 the same `signoff/` files.
@@ -46,8 +92,9 @@ own output (`6_2_detail_route.odb`), not made by the antenna check. So the
 ECO routes its whole placement again on the guides of its incremental
 global route, and then brings setup to 16 ps at SS by putting 23 cells
 from LVT into SLVT in place, with no wire, pin or place change. It
-changes no RTL, test bench or file of the 1.0 flow: `make signoff` still
-builds release 1.0, and `make margin-signoff` builds release 1.1 on it.
+changes no RTL, test bench or file of the 1.0 flow: at commit bdaa7d7,
+`make signoff` builds release 1.0, and `make margin-signoff` builds
+release 1.1 on it.
 
 A clean clone with an empty build folder and an empty `HOME` rebuilt
 release 1.0 at commit f0756a8 and passed its whole sign-off run with the
@@ -117,18 +164,17 @@ cannot pass while the bench item is open. Figures are from
   +14.8 ps at FF in every mode; port skew 40.0 ps against 45 ps; 66,732
   placed cells, 0.75% SLVT; detailed routing 52 min at 14 threads.
 
-Open for release 1.2: the bench's random run fails at 909 ps on the
-release RTL and on the grade's alike. A `LOW_WM` write presented one cycle
-after a descriptor's acceptance reaches that descriptor's credit
-decision, where the interface document's concurrency rule and the locked
-reference model give the old value (design review R27). The period only
-changes the random stimulus; release 1.0's RTL fails the same way at
-1.0 ns with seed 184. With the RTL frozen and the bench locked, the run,
-and coverage, mutants and gate simulation, which need it to pass, stand
-in `signoff/pending`. Also open: the slew goal, drc seeds beyond the
-whole run's sample, and the release run from a clean clone.
+Open for release 1.2: at commit e85b9ee the bench's random run failed at
+909 ps on the release RTL and on the grade's alike, with the credit race
+of design review R27 (seed 7). The RTL is mended at commit 8c5e567, and
+the grade's RTL with the mends passes the random run at 909 ps with seeds
+7, 184 and 26 (`scripts/random_seeds --period 0.909`), but the grade has
+not been implemented again at the mended RTL. Its routed database no
+longer matches `rtl/`, which `signoff/pending` lists for the rtl and gate
+simulation checks. Also open: the slew goal, drc seeds beyond the whole
+run's sample, and the release run from a clean clone.
 
-Releases 1.0 and 1.1 rebuild with the same commands: without `GRADE`
+At commit e85b9ee, releases 1.0 and 1.1 rebuilt with the same commands: without `GRADE`
 every stamp of their build folders is unchanged, and each 1.0 stage
 script that gained grade settings was run again on its 1.0 inputs. The
 tree stage wrote the same `5_cts.odb` and the ECO stage the same
@@ -139,15 +185,15 @@ different (two runs of the same script differ from each other too).
 
 ## Targets and results
 
-Routed figures are from the eighth route: a new checkout of commit
-856e6ee built from an empty build folder with an empty `HOME`, at 8
-threads (detailed routing too, see Known weaknesses), then taken through the ECO stage, the
-final reports, the GDS and a whole `signoff run -j 8 --record` at commit
-e286c7b, whose flow files are the same (`runs/closure.rst`, section
-Eighth route; figures in `runs/signoff.csv`). Its verdict is SIGNOFF PASS
-(28 checks passed; frozen, antenna, rebuilt, levels, faults and record
-not applicable), and `signoff/pending` lists nothing of release 1.0. Bench figures are from
-the same run.
+Routed figures in the third column are from the ninth route: the block
+laid out at commit 0941ca5 from an empty build folder (8 threads, detailed
+routing at 14), then a whole `signoff run signoff/kurrajong_rss.toml -j 8
+--record` and the own checks on its files at the same commit
+(`runs/concurrency_repair.rst`; figures in `runs/signoff.csv`). Its verdict
+is SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults
+and record not applicable), and `signoff/pending` lists nothing of
+`kurrajong_rss`. Bench figures are from the same run. The eighth route's
+figures, which release 1.0 holds, are in `runs/closure.rst`.
 
 The last column gives release 1.1 from its release run at commit
 bdaa7d7: the whole `signoff run signoff/kurrajong_rss_margin.toml -j 8
@@ -159,93 +205,78 @@ The 1.2 column gives the speed grade's development run at commit e85b9ee
 `signoff run signoff/kurrajong_rss_1100mhz.toml` and the own checks on
 its netlist, `runs/speed_grade.rst`); it is not a release run.
 
-| Target (requirements) | Limit | Measured, release 1.0 | Run | State | Release 1.1 (release run at bdaa7d7, `signoff run`) | Release 1.2 (909 ps, development run at e85b9ee, `make signoff GRADE=1100mhz`) |
+| Target (requirements) | Limit | Measured, ninth route (commit 0941ca5) | Run | State | Release 1.1 (release run at bdaa7d7, `signoff run`) | Release 1.2 (909 ps, development run at e85b9ee, `make signoff GRADE=1100mhz`) |
 |---|---|---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.0 ns, setup uncertainty 30 ps | setup slack +12.6 ps in every mode (SS) | eighth route, `signoff run` | met | +16.6 ps (capture), +17.3 ps (func, mbist) at SS | 909 ps: +1.56 ps in func, capture and mbist at SS; +108.0 ps (capture) and +109.4 ps at TT |
-| Hold at SS and FF | uncertainty 8 ps, 28 ps between clocks | worst hold slack +3.5 ps (FF, shift and capture), +4.3 ps (FF, func and mbist), +15.2 ps at SS | eighth route, `signoff run` | met | +10.2 ps at FF in every mode, +18.9 ps at SS | +14.8 ps at FF in every mode (goal 10 ps), +22.7 ps at SS |
-| Control clock, TCK, scan shift | 500 MHz, 50 MHz, 100 MHz | every mode met at SS, TT and FF (slack check, 84 items) | eighth route, `signoff run` | met | every mode met (slack check, 84 items) | 1818 ps, 50 MHz, 100 MHz: every mode met (slack check, 84 items) |
-| Clock trees | core and control balanced within 30 ps, clock slew 60 ps | control minus core mean arrival +10.7 ps (SS), +0.9 ps (FF); clock slew 29.8 ps at TT (76.3 ps on the sixth route) | eighth route, `signoff run` | met | clocks passes (44 items); clock slew 30.2 ps at TT | clocks passes (44 items); clock slew 32.3 ps; core mean 443.1 ps, control 469.1 ps at SS |
-| Port skew | at most 50 ps at a 1 ns period | 45.0 ps at SS, 31.2 ps at TT, 24.2 ps at FF | eighth route, `signoff run` | met | clocks passes (44 items) | 40.0 ps against 45 ps (5% of 909 ps) |
-| Port budgets | ingress 400 ps, returns 450 ps, completions 500 ps, AXI4-Lite 1.0 ns, test pins 40% | constrained, sdc and slack pass | eighth route, `signoff run` | met | constrained, sdc and slack pass | the same budgets in ps; constrained, sdc and slack pass |
-| Slew, capacitance, fanout | Liberty limits | electrical passes in every mode and corner (worst signal slew 315 ps at SS against 320) | eighth route, `signoff run` | met, narrowly on slew | electrical passes; worst signal slew 274.1 ps at SS (85.6%), memory clock pins at most 70.1 ps | electrical passes; worst signal slew 305.3 ps at SS (95.4%, 33 pins of one MBIST net over the 90% goal, open); memory clock pins at most 68.7 ps |
-| Static IR per rail | 2.4% at the workload's power, 3% at 1.25 times | VDD 1.90% (13.3 mV), VSS 1.83% at 80.48 mW (TT, full load); about 2.38% at 1.25 times, scaled | eighth route, `signoff run` | met; memory power is an estimate | VDD 1.90% (13.3 mV), VSS 1.83% at 80.52 mW | VDD 2.09% (14.6 mV), VSS 2.01% at 88.53 mW (memory power scaled by 1.1) |
-| Power workload | the larger of full load and MBIST | full load 80.48 mW; MBIST march 72.26 mW (TT, routed netlist) | eighth route, `signoff run` and `make mbist-power` | full load is the sign-off workload | full load 80.52 mW; MBIST 72.30 mW | full load 88.53 mW; MBIST 79.35 mW |
-| Idle power | at most 15% of full-load cell power | 11.1% (1.250 of 11.278 mW), typical corner, routed parasitics | eighth route, `make idle-power` | met | 11.4% (1.287 of 11.322 mW) | 11.3% (1.428 of 12.584 mW) |
-| SLVT share | at most 32% of cells | 0.10% | eighth route, `make slvt-share` | met | 0.14% (88 cells) | 0.75% (501 cells) |
-| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass; the deck ran on 57 of the die's 285 windows | eighth route, `signoff run` | met on the windows read | drc and lvs pass on the sampled windows | drc and lvs pass; the whole run and seeds 1 to 21 pass, 186 of 285 windows read (`runs/drc_windows_1.2.txt`) |
+| Core clock at SS 0.63 V 100 C | 1.0 ns, setup uncertainty 30 ps | setup slack +12.34 ps in func, capture and mbist (SS), +161.9 ps (func) at TT | `signoff run` | met | +16.6 ps (capture), +17.3 ps (func, mbist) at SS | 909 ps: +1.56 ps in func, capture and mbist at SS; +108.0 ps (capture) and +109.4 ps at TT |
+| Hold at SS and FF | uncertainty 8 ps, 28 ps between clocks | worst hold slack +3.70 ps at FF in every mode (core to control, `u_regs.rd_data[9]`), +11.5 ps at TT, +16.7 ps at SS | `signoff run` | met | +10.2 ps at FF in every mode, +18.9 ps at SS | +14.8 ps at FF in every mode (goal 10 ps), +22.7 ps at SS |
+| Control clock, TCK, scan shift | 500 MHz, 50 MHz, 100 MHz | every mode met at SS, TT and FF (slack check, 84 items) | `signoff run` | met | every mode met (slack check, 84 items) | 1818 ps, 50 MHz, 100 MHz: every mode met (slack check, 84 items) |
+| Clock trees | core and control balanced within 30 ps, clock slew 60 ps | control minus core mean arrival +35.4 ps (SS), +22.3 ps (TT), +12.3 ps (FF); clock slew 39.5 ps at TT | final reports, `scripts/clock_insertion.tcl`, `signoff run` | clock slew met; balance missed by 5.4 ps at SS (Known weaknesses) | clocks passes (44 items); clock slew 30.2 ps at TT | clocks passes (44 items); clock slew 32.3 ps; core mean 443.1 ps, control 469.1 ps at SS |
+| Port skew | at most 50 ps at a 1 ns period | 35.3 ps at SS, 23.8 ps at TT, 15.6 ps at FF (`core_clk`) | `signoff run` | met | clocks passes (44 items) | 40.0 ps against 45 ps (5% of 909 ps) |
+| Port budgets | ingress 400 ps, returns 450 ps, completions 500 ps, AXI4-Lite 1.0 ns, test pins 40% | constrained, sdc and slack pass | `signoff run` | met | constrained, sdc and slack pass | the same budgets in ps; constrained, sdc and slack pass |
+| Slew, capacitance, fanout | Liberty limits | electrical passes in every mode and corner (worst slew 312.3 ps at SS against 320, on a clock delay buffer) | `signoff run` | met, narrowly on slew | electrical passes; worst signal slew 274.1 ps at SS (85.6%), memory clock pins at most 70.1 ps | electrical passes; worst signal slew 305.3 ps at SS (95.4%, 33 pins of one MBIST net over the 90% goal, open); memory clock pins at most 68.7 ps |
+| Static IR per rail | 2.4% at the workload's power, 3% at 1.25 times | sign-off: VDD 1.70% (11.9 mV), VSS 1.82% (12.7 mV) at 80.32 mW (TT, full load); hand-off report at 1.25 times (100.40 mW): VDD 13.90 mV (1.99%), VSS 14.20 mV (2.03%), both within 3% (`runs/handoff/ir/ir.log`) | `signoff run`, `make handoff` | met; memory power is an estimate | VDD 1.90% (13.3 mV), VSS 1.83% at 80.52 mW | VDD 2.09% (14.6 mV), VSS 2.01% at 88.53 mW (memory power scaled by 1.1) |
+| Power workload | the larger of full load and MBIST | full load 80.32 mW; MBIST march 72.25 mW (TT, routed netlist) | `signoff run`, `make mbist-power` | full load is the sign-off workload | full load 80.52 mW; MBIST 72.30 mW | full load 88.53 mW; MBIST 79.35 mW |
+| Idle power | at most 15% of full-load cell power | 11.0% (1.219 of 11.104 mW), typical corner, routed parasitics | `make idle-power` | met | 11.4% (1.287 of 11.322 mW) | 11.3% (1.428 of 12.584 mW) |
+| SLVT share | at most 32% of cells | 0.13% (80 cells) | `make slvt-share` | met | 0.14% (88 cells) | 0.75% (501 cells) |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass; the deck ran on 56 of the die's 285 windows | `signoff run` | met on the windows read | drc and lvs pass on the sampled windows | drc and lvs pass; the whole run and seeds 1 to 21 pass, 186 of 285 windows read (`runs/drc_windows_1.2.txt`) |
 | IPv4 throughput | 1,000 cycles a thousand descriptors | 1,000 | bench run test=workload | met | 1,000 (same bench) | 1,000 (same bench) |
 | IPv6 throughput | 288 / width cycles each | 3,000 at width 96 | bench run test=workload | met | 3,000 at width 96 | 3,000 at width 96 |
 | Latency, accept to `cpl_valid` | at most 12 cycles | IPv4 8, IPv6 10, asserted on every uncontended descriptor | bench, all runs | met | IPv4 8, IPv6 10 | IPv4 8, IPv6 10 |
-| Scan | 16 chains within 1%, lockups between clocks | 567 to 568 flops (0.18%), one `DLLx1`; chains traced and shifted in the routed netlist, 16 passed | eighth route, `make check-scan scan-sim` | met | chains traced and shifted in the ECO netlist, 16 passed | 16 chains traced and shifted in the routed netlist, 16 passed |
-| MBIST | march on all eleven macros through the TAP, failing macro and address reported | clean run passes; a stuck bit in each macro in turn is reported with macro, address and bit (12 passed) | eighth route, `make mbist-sim` | met | 12 passed on the ECO netlist | 12 passed on the routed netlist |
-| Four-state outputs | no control output unknown after reset | 11 passed | eighth route, `make xcheck-sim` | met | 11 passed | 11 passed |
-| Outline | about 1.3:1 at 53% starting utilization | die 186.192 x 144.180 um, core 181.872 x 139.860 um, 53.0%; die area goal 26,845 um2 | eighth route, `signoff run` goals | met; frozen | unchanged (frozen outline and placement pass) | the same outline and floorplan; die area goal met |
-| Size | about 50,000 placed cells | 62,012 placed (48,882 logic cells, 54,030 synthesized) | eighth route, `signoff run` | met | 62,092 placed (80 added, 23 resized, 0 moved) | 66,732 placed (49,012 logic cells, 54,173 synthesized) |
-| Function | bench, mutants, coverage | 12 runs pass on RTL and both netlists; mutants 30 of 30 and 20 of 20 (control); lines 98.9%, branches 95.7% | eighth route, `signoff run` | met | bench 17 of 17, gate simulation 24 of 24, mutants and coverage pass | open: bench 16 of 17 (random run at 909 ps, R27), so coverage, mutants and gate simulation (22 of 24) are open |
-| Equivalence | routed netlist against synthesis and RTL | equiv and rtl pass (rtl: 102 of 27,952 compare points rest on random simulation; both with `scan_en` and `test_mode` at 0) | eighth route, `signoff run` | met | equiv and rtl pass | equiv and rtl pass against the grade's patched RTL; the patch proved equal to the release RTL (`make grade-rtl-equiv`) |
+| Scan | 16 chains within 1%, lockups between clocks | 567 to 568 flops (0.18%), one `DLLx1`; chains traced and shifted in the routed netlist, 16 passed | `make check-scan scan-sim` | met | chains traced and shifted in the ECO netlist, 16 passed | 16 chains traced and shifted in the routed netlist, 16 passed |
+| MBIST | march on all eleven macros through the TAP, failing macro and address reported | clean run passes; a stuck bit in each macro in turn is reported with macro, address and bit (12 passed) | `make mbist-sim` | met | 12 passed on the ECO netlist | 12 passed on the routed netlist |
+| Four-state outputs | no control output unknown after reset | 11 passed | `make xcheck-sim` | met | 11 passed | 11 passed |
+| Outline | about 1.3:1 at 53% starting utilization | die 186.192 x 144.180 um, core 181.872 x 139.860 um; die area goal 26,845 um2 | `signoff run` goals | met; frozen | unchanged (frozen outline and placement pass) | the same outline and floorplan; die area goal met |
+| Size | about 50,000 placed cells | 62,064 placed (49,189 logic cells, 54,531 synthesized) | `signoff run` | met | 62,092 placed (80 added, 23 resized, 0 moved) | 66,732 placed (49,012 logic cells, 54,173 synthesized) |
+| Function | bench, mutants, coverage | 12 runs pass on RTL and both netlists; mutants 30 of 30 and 20 of 20 (control); lines 98.95%, branches 95.90%; random test seeds 1 to 200 and the concurrency bench at widths 96, 144 and 288 pass | `signoff run`, `make random-seeds concurrency-sim` | met | bench 17 of 17, gate simulation 24 of 24, mutants and coverage pass | open: bench 16 of 17 (random run at 909 ps, R27), so coverage, mutants and gate simulation (22 of 24) are open |
+| Equivalence | routed netlist against synthesis and RTL | equiv and rtl pass (rtl: 93 of 9,031 registers' next states rest on random simulation; both with `scan_en` and `test_mode` at 0) | `signoff run` | met | equiv and rtl pass | equiv and rtl pass against the grade's patched RTL; the patch proved equal to the release RTL (`make grade-rtl-equiv`) |
 
 Flat timing across a hierarchy does not apply, because the block is flat.
 
 ## Status
 
-Closed: the eighth route is signed off (SIGNOFF PASS) and released as
-1.0, and the margin ECO is signed off (SIGNOFF PASS, `--release` too) and
-released as 1.1 from a clean clone at commit bdaa7d7, with
-`signoff/pending` empty. The own checks on both routed netlists pass (register names, scan trace and shift, MBIST
-with injected faults, four-state outputs, SLVT share, idle power, MBIST
-power), each of which rejects its bad input (the `-fails` targets).
+Closed:
 
-Changed since the fourth route:
-
-- The locked limits budget the scan pins at 40% in every mode, as the SDC
-  does, and hold the frozen die area as a goal.
-- Synthesis maps register arrays to flip-flops first, so that the routed
-  netlist pairs with the RTL (commit c8b2f67). `make check-registers`
-  pairs every flop of the synthesized netlist with an RTL register bit
-  (9,292 flops, 0 unmatched).
-- RTL after freeze, for three review findings (design review R17 to R19):
-  the AXI4-Lite readies and the metadata and return readies close one edge
-  before the core enters reset, and the register answers survive a core
-  reset. The bench checks both on every run.
-- The clock tree's ungated delay chains are small buffers rather than the
-  root buffer (R20), which took idle power from 14.8% to 11.0%. The flow's
-  shift report gives the `scan_en` hold paths apart (R21).
-- The tree stage brings port registers near the core mean (R23), which
-  closed port skew, and each register clock net over a slew bound gets a
-  second buffer for its far half, ahead of global routing and in the ECO
-  stage (R24), which closed clock slew (76.3 to 29.8 ps).
+- The ninth route, at commit 0941ca5: SIGNOFF PASS (28 passed) with every own
+  check passing and the hand-off built (22 of 22 read back). Design review R27
+  and R28 are mended, and the sign-off and hand-off IR follow the frozen
+  outline's bumps and the required condition.
+- Releases 1.0 (commit 81ec68f) and 1.1 (commit bdaa7d7) are signed off
+  and released, each with SIGNOFF PASS (`--release` too) from a clean
+  clone. Both carry the credit and key races of design review R27 and
+  R28, which the ninth route mends.
 
 Open:
 
+- The core and control trees of the ninth route are balanced within
+  35.4 ps at SS (22.3 ps at TT, 12.3 ps at FF), against the 30 ps of the
+  specification (Clock trees).
+- The ninth route has no release run from a clean clone and no drc seeds
+  beyond the whole run's 56 of 285 windows.
 - Release 1.2, the 1.1 GHz speed grade: routed and timed clean at
-  909 ps (SIGNOFF OPEN at e85b9ee), open on the bench's random run and
-  the three checks behind it, the drc seeds and the release run from a
-  clean clone (section Release 1.2).
-
+  909 ps (SIGNOFF OPEN at e85b9ee) on the RTL before the mends of R27
+  and R28. It has not been implemented again at the mended RTL, and its
+  drc seeds and release run from a clean clone are open (section
+  Release 1.2).
 - Incremental detailed routing on the routed database (design review
   R22). Read back from the database, routed nets show about 2,000
   markers at the router's tile edges, already in the database that the
   router writes itself (`6_2_detail_route.odb`), so incremental passes
-  can't end clean; four attempts are recorded in `runs/margin_eco.rst`.
-  The margin ECO therefore routes its whole placement again (1 h 42 min
-  in the router at 8 threads), and a late fix that changes cells costs a
-  whole detailed route.
+  can't end clean; four attempts are recorded in `runs/margin_eco.rst`,
+  and the first layout of the ninth route met it again when its ECO stage
+  added one buffer (`runs/concurrency_repair.rst`). A late fix that
+  changes cells costs a whole detailed route.
 - drc reads a sample of windows in each run. On release 1.1's layout,
   drc passed on the whole run and on seeds 1 to 20, which read 182 of
-  the die's 285 windows; the other 103, most under the memories or on
-  the top row and east column, have not been read on either release
-  (`runs/margin_eco.rst`, section drc beyond the sample).
-- On release 1.1, hold at FF is +10.24 ps in every mode,
-  just above the ECO's goal of 10 ps and below the 14 ps of its repair,
-  since the new route moved the clock wires; on release 1.0 it is +3.5 ps
-  (shift, capture) and +4.3 ps (func, mbist), with the worst signal slew
-  at SS at 315 ps against 320 ps.
+  the die's 285 windows. No drc seed beyond the whole run's sample has
+  been run on the ninth route.
 
 ## RTL freeze
 
 The RTL was frozen at commit ca23eee. Commit 54fd818 changed it after
 freeze for review findings R17 to R19, with the bench cases that cover
-them, and is now the last commit to change `rtl/`. The
+them, and commit 8c5e567 for R27 and R28, with `make random-seeds` and
+`make concurrency-sim`. Commit 8c5e567 is now the last commit to change
+`rtl/`. The
 outline that 53% starting utilization gave at that RTL is a die of 186.192 x
 144.180 um (core 181.872 x 139.860 um, margin 2.16 um), and the floorplan
 now takes it as fixed. Later RTL changes need a reason from a report, a
@@ -264,23 +295,24 @@ review or a failing test.
   `scan_en`, which sign-off holds constant in shift (release 1.0 read
   +7.8 and +2.3 ps there). Without `scan_en` the same reports read
   +20.1 and +8.8 ps. Not traced yet.
-- A `QUOTA`, `BORROW` or `LOW_WM` write presented up to two cycles after
-  an IPv4 descriptor is accepted (four after an IPv6 one) reaches that
-  descriptor's credit decision, where the interface document's
-  concurrency rule gives it the old value. The bench's random run fails
-  on it at the speed grade's 909 ps (seed 7) and at 1.0 ns with seed 184;
-  with seeds 1 to 200 at 1.0 ns, 46 runs fail, 7 of them this way. The
-  release bench passes with seed 7 at 1.0 ns (design review R27).
-- A runtime write of `KEY3` or `KEY6` while IPv6 traffic flows can give
-  one IPv6 descriptor a hash from neither the old nor the new key. The
-  hash stage loads each slice's key window a cycle ahead, and the
-  overlapping windows (31 bits) reload between two slices of one
-  descriptor, so that descriptor mixes old and new bits of one key word
-  and may go to the wrong ring. It causes the other 39 of the 46 random
-  runs that fail at 1.0 ns (every one traced to a `KEY3` or `KEY6`
-  write; design review R28). IPv4 uses one window and is not affected.
-- Both are open for every release, since the RTL is frozen and the bench
-  locked (`runs/speed_grade.rst`, section The bench at 909 ps).
+- Releases 1.0 and 1.1 and the speed grade's development run carry the
+  credit and key races of design review R27 and R28, which the ninth
+  route mends.
+- The bench check of the sign-off command runs the twelve runs of the
+  design description, the most that it allows. The random runs at seeds
+  184 and 26, which met the two races, stand in the sign-off configuration
+  as an extra bench, which the command runs for coverage and mutants
+  only, so the own check `make random-seeds` runs them with seeds 1 to
+  200.
+- On the ninth route the control tree's mean arrival lies 35.4 ps after
+  the core tree's at SS, against the 30 ps of the specification (22.3 ps
+  at TT and 12.3 ps at FF). The tree stage balances the two trees with a
+  25 ps lead for the control tree before its last passes, which left the
+  control tree 7.2 ps late by the stage's end, and routing then took
+  39.2 ps off the core mean and 11.0 ps off the control mean. Sign-off
+  timing includes the skew and passes; the worst hold at FF (+3.70 ps) is
+  a core-to-control path. The balance needs to be taken after the stage's
+  last pass, or with a larger lead, in the next layout.
 - `ret_ready` can fall for single cycles while a refill and a return compete.
 - After `rst_n`, a standing MBIST request starts nothing: `MBIST_CTRL` must be
   written 0 and then 1.
@@ -302,18 +334,17 @@ review or a failing test.
 - A late fix that changes cells still goes through a whole detailed
   route, in the flow or as in the margin ECO, since incremental routing
   has not ended clean on this block (Status). Timing-only fixes can be
-  made in place by threshold voltage, as the margin ECO does for setup. From an empty build folder to the GDS
-  took 2 h 33 min on the eighth route, 1 h 34 min of it in detailed
-  routing at 8 threads.
-- Memory power and timing rest on typical-only macro views and on the
-  specification's memory power, so the power, drop and memory path figures
-  are estimates.
+  made in place by threshold voltage, as the margin ECO does for setup.
+  From an empty build folder to the GDS took 2 h 7 min on the ninth route,
+  54 min of it in detailed routing at 14 threads.
+- Memory power and timing rest on typical-only macro views. The
+  sign-off workload counts each memory at its Liberty view's power plus
+  the specification's figure, so the power, drop and memory path figures
+  are estimates that lie on the high side for power and drop.
 - Detailed routing of releases 1.0 and 1.1 ran at 8 threads, not the
-  14 of `ROUTE_THREADS`: `flow/kit.tcl` sets the session's thread count from
-  `THREADS`, which overrides openroad's `-threads` (the routers' logs print
-  `Using 8 thread(s)`). The releases keep that, since the router's result
-  follows the count; the speed grade passes `ROUTE_THREADS` as `THREADS`
-  to its detailed routing.
+  14 of `ROUTE_THREADS`, because `flow/kit.tcl` sets the session's thread
+  count from `THREADS`. The stage now passes `ROUTE_THREADS` as `THREADS`,
+  and the ninth route was routed at 14 threads.
 - The global-route stage does not write its database byte for byte
   again: two runs of the same script on release 1.0's tree wrote two
   different `6_1_global_route.odb` files, equal in DEF and routing guides
@@ -331,7 +362,12 @@ It runs `signoff run signoff/kurrajong_rss.toml --only lock,design,bench,mutants
 (design description, testbench, mutants and coverage), the reference model's checks, the
 flow through global placement with the floorplan and scan checks, the check
 that the floorplan script rejects a bad floorplan, and `signoff run --early`
-on the placed database. It ends with a line `N passed, N failed`. The
+on the placed database, then the random test of the bench at seeds 1 to
+200 (`make random-seeds`), the concurrency bench at hash widths 96, 144
+and 288 (`make concurrency-sim`), the check that the sign-off power file's
+feed points are the floorplan's (`make power-sources-check`), and the
+`-fails` twins of the first two, which restore each mended fault of design
+review R27 and R28 and must see it fail. It ends with a line `N passed, N failed`. The
 function checks and the model run beside the flow, which takes most of
 the time. Timed one after the other on a clone of commit aa5fb6f at 6
 threads, with the tree stage running beside them: function checks 165 s,
@@ -342,9 +378,9 @@ detailed route running beside it. Since commit d11bb30, `signoff run --early`
 runs at make's thread count and beside `check-floorplan-fails` (158 s at 6
 threads on the eighth route's placed database, against 318 s on one),
 and stage stamps take a temporary name of their own, so that two makes can
-check them side by side. `.ci/run` on a new clone of commit 4d5261a, with an
-empty build folder and an empty `HOME`, took 648 s (5 passed, 0 failed),
-with a sign-off check of the margin ECO and an own check running beside it.
+check them side by side. `.ci/run` on a new clone of commit 0941ca5, with an
+empty build folder and an empty `HOME`, took 1,214 s (10 passed, 0 failed),
+with the ninth route's global-route stage running beside it.
 
 Other targets: `make synth`, `make floorplan`, `make ir`, `make place`,
 `make scan`, `make cts`, `make global_route` (register clock nets over
@@ -355,9 +391,13 @@ which makes `6_final`: register clock nets still over 57 ps at SS split,
 then electrical, setup and hold repair to zero slack, with only the
 changed nets routed again, or a copy when nothing changes), `make final`, `make gds`, `make layout-picture`, `make unit-picture`, and
 the own checks `make check-registers check-scan scan-sim mbist-sim
-xcheck-sim slvt-share idle-power mbist-power` (each with a `-fails` twin
-that must reject its bad input), with `make clock-tree-power` for the idle
-power of the tree cells by kind. The margin ECO has `make margin` (from the
+xcheck-sim slvt-share idle-power mbist-power random-seeds concurrency-sim`
+(each with a `-fails` twin that must reject its bad input), with `make
+clock-tree-power` for the idle power of the tree cells by kind. `make
+power-sources` writes the sign-off power file's bump feed points from the
+floorplan stage (`scripts/power_sources`), and `make handoff-ir-fails`
+must see the hand-off summary reject an IR report without its condition
+and one over its limit. The margin ECO has `make margin` (from the
 1.0 database through placement, the whole detailed route, extraction and
 the threshold-voltage step to `build/kurrajong_rss_margin/7_margin.odb`), `make
 margin-final margin-gds`, `make margin-transitions` (memory clock pins
@@ -371,10 +411,11 @@ back (Kurrajong-RSS integration notes, section Hand-off views).
 `scripts/path_excerpts` writes the worst setup and hold path of each mode
 from the final reports to `runs/paths/`. The build goes to `build/`, and a
 stage is rebuilt when the content of its inputs changes. The full flow to
-the GDS took 2 h 33 min on the eighth route (8 threads, detailed routing
-included, with a peak of 24.7 GB), and a whole `signoff run -j 8`
-about 31 minutes more. On earlier machines detailed routing alone took
-three to four hours at 8 threads.
+the GDS took 2 h 7 min on the ninth route (8 threads, detailed routing
+at 14 with a peak of 26.6 GB), and a whole `signoff run -j 8` 21 minutes
+more. The margin ECO (`make margin`, `make margin-signoff`, `eco/`) and
+the speed grade (`GRADE=1100mhz`) build at their own commits, bdaa7d7
+and e85b9ee (section Current design).
 
 Tools needed, all as installed on the project's machines: `signoff` (the
 project's sign-off command), Yosys with `read_slang`, OpenROAD, Verilator,
@@ -390,9 +431,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `model/` | Reference model and the Toeplitz check against the published examples |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture` and `mbist` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `eco/` | The margin ECO on the release 1.0 database |
-| `scripts/` | Own checks: floorplan and scan targets, scan trace and shift, MBIST, four-state, SLVT share, idle and MBIST power; record tools such as the GDS comparison and the drc window count |
+| `eco/` | The margin ECO on the release 1.0 database (release 1.1, builds at commit bdaa7d7) |
+| `scripts/` | Own checks: floorplan and scan targets, scan trace and shift, MBIST, four-state, SLVT share, idle and MBIST power, the random test over seeds, the concurrency bench; the hand-off IR figures and the sign-off feed points; record tools such as the GDS comparison and the drc window count |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, units, integration notes, design review |
-| `runs/` | Run table, records, worst paths of each mode, and hand-off records (scan chain definitions, scan shift and MBIST simulation logs) |
-| `tests/cases/` | Bad inputs that the own checks must reject |
+| `runs/` | Run table, records, worst paths of each mode, and hand-off records (scan chain summary, scan shift and MBIST simulation logs, the IR report) |
+| `tests/benches/` | Own benches: the concurrency bench, the four-state bench and the activity window |
+| `tests/cases/` | Bad inputs that the own checks must reject, and the patches that restore the faults of design review R27 and R28 |

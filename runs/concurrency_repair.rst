@@ -253,8 +253,10 @@ pass). The ``-fails`` twins of the last two, ``power-sources-check`` and
 its twin ran in CI or by hand as given above; the other twins were not run
 again on this route.
 
-Not run on the ninth route: drc seeds beyond the whole run's sample, and a
-release run from a clean clone.
+``signoff run signoff/kurrajong_rss.toml --only drc --seed N -j 3`` with
+seeds 1 and 2 (12 min each) passed; with the whole run they read 113 of
+the die's 285 windows (``runs/drc_windows_ninth.txt``). Further seeds and a
+release run from a clean clone were not run.
 
 IR feed points and the hand-off report
 --------------------------------------

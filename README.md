@@ -218,7 +218,7 @@ its netlist, `runs/speed_grade.rst`); it is not a release run.
 | Power workload | the larger of full load and MBIST | full load 80.32 mW; MBIST march 72.25 mW (TT, routed netlist) | `signoff run`, `make mbist-power` | full load is the sign-off workload | full load 80.52 mW; MBIST 72.30 mW | full load 88.53 mW; MBIST 79.35 mW |
 | Idle power | at most 15% of full-load cell power | 11.0% (1.219 of 11.104 mW), typical corner, routed parasitics | `make idle-power` | met | 11.4% (1.287 of 11.322 mW) | 11.3% (1.428 of 12.584 mW) |
 | SLVT share | at most 32% of cells | 0.13% (80 cells) | `make slvt-share` | met | 0.14% (88 cells) | 0.75% (501 cells) |
-| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass; the deck ran on 56 of the die's 285 windows | `signoff run` | met on the windows read | drc and lvs pass on the sampled windows | drc and lvs pass; the whole run and seeds 1 to 21 pass, 186 of 285 windows read (`runs/drc_windows_1.2.txt`) |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass; the deck ran on 56 of the die's 285 windows, and seeds 1 and 2 passed on 113 in all (`runs/drc_windows_ninth.txt`) | `signoff run` | met on the windows read | drc and lvs pass on the sampled windows | drc and lvs pass; the whole run and seeds 1 to 21 pass, 186 of 285 windows read (`runs/drc_windows_1.2.txt`) |
 | IPv4 throughput | 1,000 cycles a thousand descriptors | 1,000 | bench run test=workload | met | 1,000 (same bench) | 1,000 (same bench) |
 | IPv6 throughput | 288 / width cycles each | 3,000 at width 96 | bench run test=workload | met | 3,000 at width 96 | 3,000 at width 96 |
 | Latency, accept to `cpl_valid` | at most 12 cycles | IPv4 8, IPv6 10, asserted on every uncontended descriptor | bench, all runs | met | IPv4 8, IPv6 10 | IPv4 8, IPv6 10 |
@@ -250,8 +250,9 @@ Open:
 - The core and control trees of the ninth route are balanced within
   35.4 ps at SS (22.3 ps at TT, 12.3 ps at FF), against the 30 ps of the
   specification (Clock trees).
-- The ninth route has no release run from a clean clone and no drc seeds
-  beyond the whole run's 56 of 285 windows.
+- The ninth route has no release run from a clean clone. drc passed on
+  its whole run and on seeds 1 and 2, which read 113 of the die's 285
+  windows (`runs/drc_windows_ninth.txt`); the rest are unread.
 - Release 1.2, the 1.1 GHz speed grade: routed and timed clean at
   909 ps (SIGNOFF OPEN at e85b9ee) on the RTL before the mends of R27
   and R28. It has not been implemented again at the mended RTL, and its
@@ -267,8 +268,8 @@ Open:
   changes cells costs a whole detailed route.
 - drc reads a sample of windows in each run. On release 1.1's layout,
   drc passed on the whole run and on seeds 1 to 20, which read 182 of
-  the die's 285 windows. No drc seed beyond the whole run's sample has
-  been run on the ninth route.
+  the die's 285 windows. On the ninth route, the whole run and seeds 1
+  and 2 passed and read 113 of them.
 
 ## RTL freeze
 

@@ -40,25 +40,26 @@ GRADE_FILES = flow/grade.tcl
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("designs/$(LEVEL).json"))["clocks"][0]["period_ns"])')
 CLOCK_PERIOD := $(shell python3 -c 'print(round(1000 * $(PERIOD_NS)))')
 grade_run = GRADE_STAGE=$(1) SDC_DIR=$(SDC_DIR) $(OPENROAD) -threads $(2) flow/grade.tcl
-# Release 1.1's margins come ahead of routing: hold is repaired on the global routes to a margin
-# that covers the gap to the extracted layout (12 to 15 ps in the sixth and eighth routes of 1.0)
+# Registers that only capture from input ports are delayed to the core mean at least (within the
+# sign-off port skew of 5% of the period), which gives the completion ready paths back the time that
+# an early capture clock takes from their 409 ps.
+export CTS_PORT_INPUT_EARLY ?= 0
+endif
+
+# Release 1.1's margins, ahead of routing in every build: hold is repaired on the global routes to a
+# margin that covers the gap to the extracted layout (12 to 15 ps in the sixth and eighth routes)
 # and leaves 10 ps at FF, and each memory clock gets a driver of its own for 70 ps at SS.
 export GRT_HOLD_MARGIN ?= 26
 export GRT_MEMORY_SLEW ?= 70
 # setup is repaired once more after hold, since the hold buffers of the 26 ps margin land on credit
 # paths near setup
 export GRT_SETUP_AFTER_HOLD ?= 1
-# Registers that only capture from input ports are delayed to the core mean at least (within the
-# sign-off port skew of 5% of the period), which gives the completion ready paths back the time that
-# an early capture clock takes from their 409 ps.
-export CTS_PORT_INPUT_EARLY ?= 0
 # The ECO stage makes threshold-voltage swaps in place, without routing their nets again.
 export ECO_VT_IN_PLACE ?= 1
 # In the tree stage, the last buffer of a replaced delay chain is sized for its loads, and no clock
 # pin moves up onto a net that already has 24 pins.
 export CTS_CHAIN_TAIL_SIZED ?= 1
 export CTS_HOP_MAX_PINS ?= 24
-endif
 
 BUILD ?= build
 export STAGE_DIR = $(BUILD)/$(LEVEL)
@@ -177,7 +178,7 @@ $(STAGE_DIR)/4_scan.odb: $(STAMP_DIR)/4_scan
 cts: $(STAGE_DIR)/5_cts.odb
 
 $(STAMP_DIR)/5_cts: flow/cts.tcl flow/kit.tcl flow/reports.tcl $(SDC_DIR)/flow.sdc $(SDC_DIR)/$(TOP).sdc $(GRADE_FILES) $(STAGE_DIR)/4_scan.odb FORCE
-	@$(call stamp,$(if $(GRADE),CTS_PORT_INPUT_EARLY=$(CTS_PORT_INPUT_EARLY) CTS_CHAIN_TAIL_SIZED=$(CTS_CHAIN_TAIL_SIZED) CTS_HOP_MAX_PINS=$(CTS_HOP_MAX_PINS)))
+	@$(call stamp,CTS_CHAIN_TAIL_SIZED=$(CTS_CHAIN_TAIL_SIZED) CTS_HOP_MAX_PINS=$(CTS_HOP_MAX_PINS)$(if $(GRADE), CTS_PORT_INPUT_EARLY=$(CTS_PORT_INPUT_EARLY)))
 
 $(STAGE_DIR)/5_cts.odb: $(STAMP_DIR)/5_cts
 	$(call run_openroad,flow/cts.tcl,5_cts)
@@ -185,8 +186,8 @@ $(STAGE_DIR)/5_cts.odb: $(STAMP_DIR)/5_cts
 # register clock nets over a slew bound split, then global routing with repair on its estimates
 global_route: $(STAGE_DIR)/6_1_global_route.odb
 
-$(STAMP_DIR)/6_1_global_route: flow/global_route.tcl flow/split.tcl flow/clock_split.tcl flow/kit.tcl flow/reports.tcl $(SDC_DIR)/flow.sdc $(SDC_DIR)/$(TOP).sdc $(GRADE_FILES) $(if $(GRADE),flow/memory_clock.tcl) $(STAGE_DIR)/5_cts.odb FORCE
-	@$(call stamp,GRT_CLOCK_SLEW=$(GRT_CLOCK_SLEW)$(if $(GRADE), GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) GRT_MEMORY_SLEW=$(GRT_MEMORY_SLEW) GRT_SETUP_AFTER_HOLD=$(GRT_SETUP_AFTER_HOLD)))
+$(STAMP_DIR)/6_1_global_route: flow/global_route.tcl flow/split.tcl flow/clock_split.tcl flow/kit.tcl flow/reports.tcl $(SDC_DIR)/flow.sdc $(SDC_DIR)/$(TOP).sdc $(GRADE_FILES) flow/memory_clock.tcl $(STAGE_DIR)/5_cts.odb FORCE
+	@$(call stamp,GRT_CLOCK_SLEW=$(GRT_CLOCK_SLEW) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) GRT_MEMORY_SLEW=$(GRT_MEMORY_SLEW) GRT_SETUP_AFTER_HOLD=$(GRT_SETUP_AFTER_HOLD))
 
 $(STAGE_DIR)/6_1_global_route.odb: $(STAMP_DIR)/6_1_global_route
 	$(call run_openroad,flow/split.tcl,5_1_clock_split)
@@ -220,12 +221,12 @@ export ECO_SPEF_FF = $(ECO_SPEF)
 $(STAGE_DIR)/6_3_route.spef: $(STAGE_DIR)/6_3_route.odb flow/extract.tcl
 	$(call run_openroad,flow/extract.tcl,6_3_extract)
 
-$(STAMP_DIR)/6_eco: flow/eco.tcl $(if $(GRADE),flow/eco_vt.tcl) flow/clock_split.tcl flow/kit.tcl flow/reports.tcl $(SDC_DIR)/flow.sdc $(SDC_DIR)/$(TOP).sdc $(GRADE_FILES) $(STAGE_DIR)/6_3_route.odb $(ECO_SPEF) FORCE
-	@$(call stamp,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPEF=$(ECO_SPEF)$(if $(GRADE), ECO_VT_IN_PLACE=$(ECO_VT_IN_PLACE)))
+$(STAMP_DIR)/6_eco: flow/eco.tcl flow/eco_vt.tcl flow/clock_split.tcl flow/kit.tcl flow/reports.tcl $(SDC_DIR)/flow.sdc $(SDC_DIR)/$(TOP).sdc $(GRADE_FILES) $(STAGE_DIR)/6_3_route.odb $(ECO_SPEF) FORCE
+	@$(call stamp,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPEF=$(ECO_SPEF) ECO_VT_IN_PLACE=$(ECO_VT_IN_PLACE))
 
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.def &: $(STAMP_DIR)/6_eco
 	$(call run_openroad,flow/eco.tcl,6_3_eco)
-	$(if $(GRADE),if [ -s $(REPORT_DIR)/eco_vt_swaps.txt ]; then $(call run_openroad,flow/eco_vt.tcl,6_3_eco_vt); fi)
+	if [ -s $(REPORT_DIR)/eco_vt_swaps.txt ]; then $(call run_openroad,flow/eco_vt.tcl,6_3_eco_vt); fi
 
 # extracted parasitics, and timing of every mode at both corners
 export FINAL ?= 6_final
@@ -399,7 +400,7 @@ handoff-ir-fails: | $(TEST_DIR)
 	echo "handoff_summary rejected the unscaled and the over-limit IR report, as it should"
 
 # every level from its sources to the stream, then the sign-off command and the project's own checks
-OWN_CHECKS ?= check-registers check-scan scan-sim mbist-sim xcheck-sim slvt-share idle-power mbist-power $(if $(GRADE),transitions grade-rtl-equiv,random-seeds concurrency-sim)
+OWN_CHECKS ?= check-registers check-scan scan-sim mbist-sim xcheck-sim slvt-share idle-power mbist-power transitions $(if $(GRADE),grade-rtl-equiv,random-seeds concurrency-sim)
 signoff: gds final
 	status=0; \
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) || status=1; \

@@ -306,13 +306,14 @@ and the test or run that covers it.
        (460 ps slew, -67.9 ps at SS after the tree). R24 had the same
        cause one level up
      - serious
-     - For the speed grade, a replaced chain's last buffer is sized for
-       its loads (``CTS_CHAIN_TAIL_SIZED``) and no register moves up
-       onto a net that has 24 pins; its clock gate moves up instead
-       (``CTS_HOP_MAX_PINS``). Releases 1.0 and 1.1 keep their tree
-       stage, which writes the same ``5_cts.odb``
+     - A replaced chain's last buffer is sized for its loads
+       (``CTS_CHAIN_TAIL_SIZED``) and no register moves up onto a net
+       that has 24 pins; its clock gate moves up instead
+       (``CTS_HOP_MAX_PINS``). Both were the speed grade's settings and
+       are now the flow's in every build
      - the grade's tree stage: port registers from -19.1 to +24.0 ps
-       about the mean, setup +10.3 ps at SS (``runs/speed_grade.rst``)
+       about the mean, setup +10.3 ps at SS (``runs/speed_grade.rst``);
+       ``make transitions`` on the tenth route (R29)
    * - R27
      - A ``QUOTA``, ``BORROW`` or ``LOW_WM`` write presented just after an
        IPv6 descriptor's acceptance edge (or one cycle later at width 96)

@@ -254,8 +254,8 @@ for {set pass 0} {[llength [set chains [delay_chains]]] && $pass < 8} {incr pass
             if {[string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
                 $tail swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
             } elseif {[info exists ::env(CTS_CHAIN_TAIL_SIZED)] && [llength $loads] > 2} {
-                # the speed grade: a BUFx2 on ten gates and registers gave a 227 ps edge, and its branch
-                # came 72 ps late
+                # a BUFx2 on ten gates and registers gave a 227 ps edge and a branch 72 ps late on the
+                # speed grade, and a 312 ps edge on ten clock gates in the ninth route
                 set pins [llength $loads]
                 $tail swapMaster [[ord::get_db] findMaster [expr {$pins <= 6 ? "BUFx4f_ASAP7_75t_L" : $pins <= 12 ? "BUFx6f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
             }
@@ -415,7 +415,7 @@ for {set round 0} {$round < 8} {incr round} {
         puts [format "port round %d: %d nets of input capture registers delayed" $round [dict size $early_inputs]]
     }
     if {![llength $late] && ![dict size $early] && ![dict size $early_inputs]} break
-    # CTS_HOP_MAX_PINS (the speed grade) bounds the pins on the net above a moved register: moved up
+    # CTS_HOP_MAX_PINS bounds the pins on the net above a moved register: moved up
     # one by one, the 128 return-slot registers of one attempt landed on a single clock gate's output
     # (460 ps slew). A register that would pass the bound moves its clock gate up instead, once a round.
     set gates_moved {}
@@ -456,9 +456,9 @@ puts [format "port registers: %d moved up, %d delay buffers" $port_hops $port_de
 # core and control trees balanced
 # Every register access crosses between core_clk and ctrl_clk, which arrive on separate ports. The
 # earlier tree gets buffers at its root until the mean arrivals at the slow corner are within half
-# a buffer of the set lead. The control tree is left 25 ps ahead here because after routing the
-# core tree, with its long trunks, came out 30 ps faster than this estimate and the control root,
-# mostly buffers, only 9 ps.
+# a buffer of the set lead, here and again after the stage's last pass (below). The control tree is
+# left 25 ps ahead because routing takes more off the core tree, with its long trunks, than off the
+# control root, which is mostly buffers: 39.2 ps against 11.0 ps at SS in the ninth route.
 set control_lead 25.0
 proc arrival_gap {} {
     global control_lead
@@ -582,8 +582,86 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 detailed_placement
-check_placement
 estimate_parasitics -placement
+
+# tree balance after the last pass
+# The passes after the first balance move the trees apart: in the ninth route the control tree went
+# from 23.2 ps ahead of the core tree to 7.2 ps behind it by the stage's end, and routing then added
+# 28.2 ps, which left it 35.4 ps behind at SS against the 30 ps of the specification (Clock trees).
+# The gap to the lead is taken again here. A control tree that is late first loses the delay
+# buffers at its root, one at a time, and the core root gets buffers only when none is left; an
+# early control tree gets buffers at its root. The loop ends within half a buffer of the lead, or
+# where a move passes it. Hold is then repaired again for the paths between the trees.
+proc root_delay_buffer {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        return ""
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match clock_delay_* [$inst getName]]} {
+        return ""
+    }
+    return $inst
+}
+
+proc remove_root_delay {port} {
+    set inst [root_delay_buffer $port]
+    if {$inst eq ""} {
+        return 0
+    }
+    set upper [[$inst findITerm A] getNet]
+    set lower [[$inst findITerm Y] getNet]
+    foreach iterm [$lower getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $upper
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $lower
+    return 1
+}
+
+set gap [arrival_gap]
+puts [format "core minus control mean arrival after the last pass %.1f ps" [expr {$gap + $control_lead}]]
+set trim_step [delay_step 20.0]
+set trim_moves 0
+while {abs($gap) > $trim_step / 2 && $trim_moves < 16} {
+    if {$gap > 0} {
+        delay_pins [[[$block findBTerm ctrl_clk] getNet] getITerms] 1
+        set move "control root delayed"
+    } elseif {[remove_root_delay ctrl_clk]} {
+        set move "control root delay removed"
+    } else {
+        delay_pins [[[$block findBTerm clk] getNet] getITerms] 1
+        set move "core root delayed"
+    }
+    estimate_parasitics -placement
+    incr trim_moves
+    set new_gap [arrival_gap]
+    puts [format "trim %d: %s, core minus control mean arrival %.1f ps" $trim_moves $move [expr {$new_gap + $control_lead}]]
+    set passed [expr {$new_gap * $gap < 0}]
+    set gap $new_gap
+    if {$passed} break
+}
+puts [format "trim moves %d, core minus control mean arrival %.1f ps, lead %.1f ps" $trim_moves [expr {$gap + $control_lead}] \
+    $control_lead]
+if {$trim_moves} {
+    detailed_placement
+    estimate_parasitics -placement
+    unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+    repair_timing -hold -hold_margin 5
+    set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+    detailed_placement
+    estimate_parasitics -placement
+}
+check_placement
 
 puts [clock_arrivals {core_clk ctrl_clk tck}]
 puts [slack_summary]

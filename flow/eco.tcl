@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $masters] + [llength $added] - [llength [$block getInsts]]}]
 puts "eco: [llength $added] cells added, [llength $resized] resized, $removed removed"
 
-# threshold-voltage swaps in place (ECO_VT_IN_PLACE, the speed grade)
+# threshold-voltage swaps in place (ECO_VT_IN_PLACE)
 # An LVT and an SLVT cell of one name differ only in implant layers, so a swap keeps every pin and
 # wire and needs no routing. Incremental routing has not ended clean on this block.
 set in_place {}

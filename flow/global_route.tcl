@@ -24,14 +24,14 @@ puts [slack_summary]
 # repair on the global routes
 # The hold margin covers the gap between these estimates and the extracted layout: with a margin of
 # 12 ps the sixth route read +11.2 ps here and +1.5 ps at FF in sign-off, so 16 ps is meant to leave
-# about 5 ps for a top that times the block flat. GRT_HOLD_MARGIN sets another margin (the speed
-# grade, which aims at 10 ps at FF in sign-off).
+# about 5 ps for a top that times the block flat. GRT_HOLD_MARGIN sets another margin: the Makefile
+# gives 26 ps, which aims at 10 ps at FF in sign-off (the speed grade gave +14.8 ps).
 # The slew margin covers nets that the global routes take as short, such as the MBIST expected
 # data across the free-list memories, which came out at 379 ps against the 320 ps limit once routed
 # with no margin, and a 109-pin net of the same logic at 341 ps with a margin of 25%.
 repair_design -slew_margin 40 -cap_margin 20
 
-# memory clock drivers, where GRT_MEMORY_SLEW gives their slew bound in ps (the speed grade)
+# memory clock drivers, where GRT_MEMORY_SLEW gives their slew bound in ps (70 in the Makefile)
 if {[info exists ::env(GRT_MEMORY_SLEW)]} {
     source [file join [file dirname [info script]] memory_clock.tcl]
     puts "[memory_clock_drivers $::env(GRT_MEMORY_SLEW)] memory clock drivers"
@@ -45,7 +45,7 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN)] ? $::env(GRT_HOLD_MARGIN) : 16}]
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 
-# setup repair again after hold (the speed grade, GRT_SETUP_AFTER_HOLD)
+# setup repair again after hold (GRT_SETUP_AFTER_HOLD)
 # Hold repair may buffer a driver whose other loads lie on a path near setup, as on the credit
 # paths at 909 ps. Buffer removal is left out, so that the hold buffers stay.
 if {[info exists ::env(GRT_SETUP_AFTER_HOLD)]} {

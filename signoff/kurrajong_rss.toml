@@ -5,6 +5,12 @@ synth = "build/kurrajong_rss/1_synth.v"
 odb = "build/kurrajong_rss/6_final.odb"
 gds = "build/kurrajong_rss/6_final.gds"
 
+# hold margin for a top that times the block flat: hold inside the block reads 4 to 6 ps worse in
+# flat timing at the top than in the block alone
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 # the random run at the seeds that met the credit and key races of design review R27 and R28
 [[extra_bench]]
 top = "kurrajong_rss_tb"

@@ -54,8 +54,11 @@ export GRT_MEMORY_SLEW ?= 70
 # setup is repaired once more after hold, since the hold buffers of the 26 ps margin land on credit
 # paths near setup
 export GRT_SETUP_AFTER_HOLD ?= 1
-# The ECO stage makes threshold-voltage swaps in place, without routing their nets again.
+# The ECO stage makes threshold-voltage swaps in place, without routing their nets again, and takes
+# the worst hold between the core and control clocks at FF to 12 ps by swapping the control root's
+# delay buffers into SLVT (2 ps above the 10 ps hold goal of the sign-off configuration).
 export ECO_VT_IN_PLACE ?= 1
+export ECO_CROSSING_HOLD ?= 12
 # In the tree stage, the last buffer of a replaced delay chain is sized for its loads, and no clock
 # pin moves up onto a net that already has 24 pins.
 export CTS_CHAIN_TAIL_SIZED ?= 1
@@ -222,7 +225,7 @@ $(STAGE_DIR)/6_3_route.spef: $(STAGE_DIR)/6_3_route.odb flow/extract.tcl
 	$(call run_openroad,flow/extract.tcl,6_3_extract)
 
 $(STAMP_DIR)/6_eco: flow/eco.tcl flow/eco_vt.tcl flow/clock_split.tcl flow/kit.tcl flow/reports.tcl $(SDC_DIR)/flow.sdc $(SDC_DIR)/$(TOP).sdc $(GRADE_FILES) $(STAGE_DIR)/6_3_route.odb $(ECO_SPEF) FORCE
-	@$(call stamp,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPEF=$(ECO_SPEF) ECO_VT_IN_PLACE=$(ECO_VT_IN_PLACE))
+	@$(call stamp,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPEF=$(ECO_SPEF) ECO_VT_IN_PLACE=$(ECO_VT_IN_PLACE) ECO_CROSSING_HOLD=$(ECO_CROSSING_HOLD))
 
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.def &: $(STAMP_DIR)/6_eco
 	$(call run_openroad,flow/eco.tcl,6_3_eco)
@@ -537,6 +540,18 @@ margin-signoff: margin-final margin-gds
 SCAN_NETLIST ?= $(STAGE_DIR)/$(FINAL).v
 check-scan: $(STAGE_DIR)/4_scan.odb $(SCAN_NETLIST)
 	scripts/scan_chains --netlist $(SCAN_NETLIST) --chains $(STAGE_DIR)/4_scan_chains.txt | tee $(LOG_DIR)/scan_chains.log
+
+# the check must reject a netlist whose chain follows a synchronizer's first stage with a flop that
+# the stage's data does not reach
+.PHONY: check-scan-fails
+check-scan-fails: $(STAGE_DIR)/4_scan.odb $(SCAN_NETLIST) | $(TEST_DIR)
+	tests/cases/sync_data_cut $(SCAN_NETLIST) $(TEST_DIR)/sync_data_cut.v
+	status=0; scripts/scan_chains --netlist $(TEST_DIR)/sync_data_cut.v --chains $(STAGE_DIR)/4_scan_chains.txt \
+	    > $(TEST_DIR)/sync_data_cut.log || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  chain .* follows synchronizer stage u_mbist.u_request_sync.stage' $(TEST_DIR)/sync_data_cut.log; then \
+	    echo "scan_chains did not reject the cut synchronizer (exit $$status)"; exit 1; \
+	fi
+	echo "scan_chains rejected the cut synchronizer, as it should"
 
 # a pattern shifted through every chain of that netlist
 scan-sim: $(STAGE_DIR)/4_scan.odb $(SCAN_NETLIST) | $(TEST_DIR)

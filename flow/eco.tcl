@@ -79,9 +79,73 @@ repair_design
 repair_timing -setup -setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+step_time repair
+
+# hold between the core and control trees
+# Every register access crosses between core_clk and ctrl_clk, and on the tenth route the worst hold
+# at FF lay on those crossings (the register read data, core to control, +9.4 ps after routing where
+# the global routes had read +22.9 ps). Where the worst hold at FF from core_clk to ctrl_clk is
+# below ECO_CROSSING_HOLD (ps), the delay buffers at the control root go from LVT to SLVT, one at a
+# time from the port, each taking about 1.3 ps off the control tree at FF and 3.7 ps at SS. A swap
+# is taken back, and the step ends, where it would bring the hold from ctrl_clk to core_clk below
+# the same bound or the control tree's mean arrival at SS more than 20 ps ahead of the core tree's
+# (the specification allows 30). A swap keeps every pin and wire, so it is made in place with the
+# stage's other threshold-voltage swaps.
+proc crossing_hold {from to} {
+    set path [lindex [find_timing_paths -path_delay min -scenes ff -from [get_clocks $from] -to [get_clocks $to] \
+        -group_path_count 1] 0]
+    if {$path eq ""} {
+        error "eco: no hold path from $from to $to at FF"
+    }
+    get_property $path slack
+}
+
+proc control_lead {} {
+    expr {[mean_clock_arrival core_clk ss] - [mean_clock_arrival ctrl_clk ss]}
+}
+
+if {[info exists ::env(ECO_CROSSING_HOLD)]} {
+    set bound $::env(ECO_CROSSING_HOLD)
+    set chain {}
+    set net [[$block findBTerm ctrl_clk] getNet]
+    while 1 {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match clock_delay_* [$inst getName]]} break
+        lappend chain $inst
+        set net [[$inst findITerm Y] getNet]
+    }
+    puts [format "eco: crossing hold at FF %.2f ps core to control, %.2f ps control to core, control lead %.1f ps at SS, bound %.1f ps, %d delay buffers at the control root" \
+        [crossing_hold core_clk ctrl_clk] [crossing_hold ctrl_clk core_clk] [control_lead] $bound [llength $chain]]
+    set swapped 0
+    foreach inst $chain {
+        if {[crossing_hold core_clk ctrl_clk] >= $bound} break
+        set before [[$inst getMaster] getName]
+        if {![string match *_75t_L $before]} continue
+        set after [string map {_75t_L _75t_SL} $before]
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$after] 0]
+        set back [crossing_hold ctrl_clk core_clk]
+        if {$back < $bound || [control_lead] > 20.0} {
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$before] 0]
+            puts [format "eco: %s to %s taken back (control to core %.2f ps, control lead %.1f ps)" [$inst getName] $after \
+                $back [control_lead]]
+            break
+        }
+        incr swapped
+        puts [format "eco: %s to %s, crossing hold at FF %.2f ps core to control, %.2f ps control to core, control lead %.1f ps at SS" \
+            [$inst getName] $after [crossing_hold core_clk ctrl_clk] $back [control_lead]]
+    }
+    puts "eco: $swapped delay buffers at the control root into SLVT"
+    step_time crossing_hold
+}
 puts "eco slack after repair, new nets without wire"
 puts [slack_summary]
-step_time repair
 
 set added {}
 set resized {}

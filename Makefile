@@ -500,6 +500,18 @@ transitions: $(REPORT_DIR)/6_final_summary.txt | $(LOG_DIR)
 	    $(call grade_run,scripts/transitions.tcl,$(THREADS)) 2>&1 | tee $(LOG_DIR)/transitions.log
 
 # the check must reject release 1.0, whose memory clock pins see up to 237 ps
+# on the final database, the check must reject bounds that its figures break: memory clock pins
+# within 50 ps and every pin within 80% of its limit (the tenth route reads 67.5 ps and 84.8%)
+.PHONY: transitions-fails
+transitions-fails: $(REPORT_DIR)/6_final_summary.txt | $(TEST_DIR)
+	status=0; DB=$(STAGE_DIR)/$(FINAL).odb SPEF=$(STAGE_DIR)/$(FINAL).spef MEMORY_SLEW_PS=50 SLEW_SHARE=0.8 \
+	    $(call grade_run,scripts/transitions.tcl,$(THREADS)) > $(TEST_DIR)/transitions_tight.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^memory clock .* FAIL$$' $(TEST_DIR)/transitions_tight.log \
+	        || ! grep -q '^FAIL: .* (80% of ' $(TEST_DIR)/transitions_tight.log; then \
+	    echo "transitions did not reject the tight bounds (exit $$status)"; exit 1; \
+	fi
+	echo "transitions rejected the tight bounds, as it should"
+
 margin-transitions-fails: $(REPORT_DIR)/6_final_summary.txt | $(TEST_DIR)
 	status=0; DB=$(STAGE_DIR)/6_final.odb SPEF=$(STAGE_DIR)/6_final.spef $(OPENROAD) -threads $(THREADS) scripts/transitions.tcl \
 	    > $(TEST_DIR)/transitions_release_1.0.log 2>&1 || status=$$?; \

@@ -348,3 +348,25 @@ and the test or run that covers it.
        back-to-back IPv6 traffic at every slice phase, widths 96, 144 and
        288) and ``make random-seeds`` (seed 26 among them); each fails
        with the fault restored (``runs/concurrency_repair.rst``)
+   * - R29
+     - The ninth route, laid out with release 1.0's flow, gave up what
+       release 1.1's margin ECO had given a top that times the block
+       flat: hold at FF fell to +3.70 ps against the 10 ps goal, the
+       memory clock pins saw up to 234.5 ps against 70 ps, and the worst
+       pin reached 97.6% of its slew limit against 90%. The control tree
+       also arrived 35.4 ps after the core tree at SS against the 30 ps of
+       the specification, because the tree stage balanced the two before
+       its last passes
+     - serious
+     - Release 1.1's margins are flow settings in every build (hold
+       margin of 26 ps on the global routes with setup repaired again,
+       memory clock drivers for 70 ps, the sized chain tails and the
+       24-pin bound of R26, swaps in place in the ECO stage). The tree
+       stage takes the balance again after its last pass, and the ECO
+       stage takes the hold between the core and control clocks at FF to
+       12 ps by putting the control root's delay buffers into SLVT in
+       place. The sign-off configuration carries the 10 ps hold goal
+     - the sign-off hold goal and ``make transitions`` among the own
+       checks, both failing on the ninth route and passing on the tenth;
+       the clock insertion of the tenth route at SS, TT and FF
+       (``runs/tree_margin.rst``)

@@ -85,7 +85,7 @@ port, in the func mode (``scripts/clock_insertion.tcl``, one corner a
 session, on each database's extracted SPEF). The memories are clocked
 ahead of the registers for their input hold.
 
-.. list-table:: Clock insertion delay of the ninth route (commit 0941ca5), earliest, mean and latest (ps)
+.. list-table:: Clock insertion delay of the tenth route (commit ce19019), earliest, mean and latest (ps)
    :header-rows: 1
 
    * - Path
@@ -93,24 +93,59 @@ ahead of the registers for their input hold.
      - TT
      - FF
    * - ``clk`` to register clock pins (8,288)
-     - 399.1, 426.9, 495.7
-     - 288.5, 311.8, 362.3
-     - 226.8, 247.1, 289.6
+     - 387.5, 428.5, 495.9
+     - 286.5, 313.0, 364.7
+     - 229.5, 248.2, 294.3
    * - ``ctrl_clk`` to register clock pins (103)
-     - 451.6, 462.3, 492.2
-     - 326.1, 334.1, 345.4
-     - 252.8, 259.4, 266.6
+     - 406.8, 417.7, 442.7
+     - 294.7, 302.9, 315.1
+     - 229.7, 236.4, 244.2
    * - ``clk`` to memory clock pins (14)
-     - 374.9, 403.5, 422.3
-     - 270.0, 287.2, 299.8
-     - 210.4, 221.5, 230.4
+     - 350.1, 372.3, 403.5
+     - 253.1, 268.8, 288.8
+     - 198.7, 210.3, 224.0
 
-In the ninth route the control tree's mean arrival lies 35.4 ps after the
-core tree's at SS, 22.3 ps at TT and 12.3 ps at FF, against the 30 ps that
-the specification sets for the two trees (Clock trees). Sign-off timing,
-which includes that skew on every path between the two clocks, passes in
-every mode at every corner. A top that balances its own tree to the
-block's should take the insertion delays of this table.
+In the tenth route the control tree's mean arrival lies 10.8 ps ahead of
+the core tree's at SS, 10.1 ps at TT and 11.8 ps at FF, within the 30 ps
+that the specification sets for the two trees (Clock trees). Each memory
+has a clock driver of its own next to its pins, and the memories are
+clocked 56.2 ps ahead of the core mean at SS for their input hold. A top
+that balances its own tree to the block's should take the insertion
+delays of this table. Releases 1.0 and 1.1 have the tables below.
+
+Hold margin of the tenth route by sign-off (commit ce19019), worst slack
+in each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - FF
+     - TT
+     - SS
+   * - ``func``
+     - +12.05 ps
+     - +26.24 ps
+     - +37.52 ps
+   * - ``shift``
+     - +12.05 ps
+     - +26.12 ps
+     - +32.50 ps
+   * - ``capture``
+     - +12.05 ps
+     - +26.12 ps
+     - +32.50 ps
+   * - ``mbist``
+     - +12.05 ps
+     - +26.24 ps
+     - +37.52 ps
+
+The worst path at FF in every mode is the register read data from
+``core_clk`` to ``ctrl_clk`` (``u_regs.rd_data[10]`` to
+``u_axil.axil_rdata[10]``). Flat timing at a top has read hold inside a
+block 4 to 6 ps worse than the block alone, so the block keeps at least
+10 ps at FF (the sign-off configuration's goal). Setup at SS is +3.66 ps
+(capture, on ``cpl_ready``) and +5.18 ps (func, mbist).
 
 .. list-table:: Clock insertion delay of release 1.0, earliest, mean and latest (ps)
    :header-rows: 1
@@ -287,19 +322,19 @@ run east to west at the same width and pitch.
        rows at y = 22.090, 72.090 and 122.090 um, VDD at the south-west
        bump, six a rail
    * - Current at 1.25 times full load
-     - About 143 mA a rail, 24 mA a bump (from 80.32 mW at 0.7 V)
+     - About 144 mA a rail, 24 mA a bump (from 80.50 mW at 0.7 V)
 
 The block's static drop is held to 3% of each rail at 1.25 times its larger
 power (full load), measured from its bump pads to its cells. That is the
 block's share of the chip's static drop budget. The drop of the package,
 bumps and any chip-level grid above the pads adds to it, so the chip must
 allot the block this 3% and budget its own levels separately. In the
-ninth route (commit 0941ca5) the full-load workload draws 80.32 mW at
-TT and the MBIST march 72.25 mW. At 80.32 mW sign-off reads the
+tenth route (commit ce19019) the full-load workload draws 80.50 mW at
+TT and the MBIST march 72.32 mW. At 80.50 mW sign-off reads the
 block's own drop as 1.70% on VDD (11.9 mV) and 1.82% on VSS (12.7 mV),
 about 2.12% and 2.27% when scaled to 1.25 times. The hand-off's IR
-report is taken at 1.25 times full load (100.40 mW) and reads
-13.90 mV (1.99%) on VDD and 14.20 mV (2.03%) on VSS. The flow's analysis
+report is taken at 1.25 times full load (100.63 mW) and reads
+13.90 mV (1.99%) on VDD and 14.30 mV (2.04%) on VSS. The flow's analysis
 spreads the cells' power by area, where sign-off takes each cell's own
 power, so a chip budget should take the larger, sign-off's scaled 2.27%.
 The sign-off command and the flow's own IR analysis feed each rail at
@@ -382,10 +417,31 @@ one register for both corners (``u_regs.return_event`` for the core
 clock's ports in shift), where sign-off names one per corner
 (``u_regs.cfg_borrow[137]`` at FF). An integrator who times the block's
 ports at one corner should expect port slack to move by a few picoseconds
-with the reference (see the margin ECO's record). Releases 1.0 and 1.1
-carry the credit and key races of design review R27 and R28. The ninth
-route's views (commit 0941ca5, ``runs/handoff/summary.txt``, 22 of 22 read back)
-supersede both for a new integration.
+with the reference (see the margin ECO's record); the tenth route's mode
+constraints are written the same way. Releases 1.0 and 1.1 carry the
+credit and key races of design review R27 and R28. The tenth route's
+views (commit ce19019, ``runs/handoff/summary.txt``, 22 of 22 read back)
+supersede both for a new integration. Against release 1.1 they keep
+more hold at FF (+12.05 ps in every mode against +10.24 ps), memory clock
+pins at most 67.5 ps at SS (70.1 ps), a worst pin at 84.8% of its slew
+limit (85.6%) and the trees balanced within 11.8 ps, and they give up:
+
+- setup margin at SS: +3.66 ps (capture) and +5.18 ps (func, mbist),
+  against +16.61 and +17.27 ps;
+- port skew of ``core_clk``: 43.8 ps at SS against the 50 ps limit, on an
+  early return-slot register, so a top that times the block's ports
+  flat has less room where it takes the block's mean clock arrival as
+  the reference;
+- size: 66,216 placed cells against 62,092, most of the difference hold
+  buffers of the 26 ps repair on the global routes.
+
+The memories are clocked 56.2 ps ahead of the core mean at SS, against
+74.2 ps in release 1.1 (the tree stage aims at 50 ps on its estimates);
+their input hold is within the sign-off figures above.
+
+The tenth route's flow shift report in ``timing/`` reads -7.45 ps of hold
+at FF from ``scan_en``, which sign-off holds constant in shift; without
+``scan_en`` it reads +10.79 ps, and sign-off's shift mode +12.05 ps.
 
 .. list-table::
    :header-rows: 1

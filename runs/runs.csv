@@ -37,3 +37,7 @@ ninth route first layout (RTL mends of R27 and R28; slew margin 25%),96,global r
 ninth route first layout (ECO found net3080 at 341.3 ps; stopped in the ECO's incremental route),96,detailed route,54531,,181.872 x 139.860,53.0,16.63,0,2.86,0,not run,,concurrency_repair.rst
 ninth route (global-route slew margin 40%),96,global route,54531,,181.872 x 139.860,53.0,4.67,0,12.75,0,not run,,concurrency_repair.rst
 ninth route (signed off at 0941ca5),96,signoff whole run,54531,62064,181.872 x 139.860,53.0,12.34,0,3.70,0,0,9297.4,concurrency_repair.rst
+tenth route tree stage (balance taken again after the last pass),96,clock tree,54531,,181.872 x 139.860,53.0,11.28,0,5.00,,not run,,tree_margin.rst
+tenth route (26 ps hold margin and memory clock drivers),96,global route,54531,,181.872 x 139.860,53.0,1.80,0,22.88,0,not run,,tree_margin.rst
+tenth route before the ECO stage's crossing hold step (final reports),96,detailed route,54531,,181.872 x 139.860,53.0,4.11,0,9.36,0,not run,,tree_margin.rst
+tenth route (signed off at ce19019),96,signoff whole run,54531,66216,181.872 x 139.860,53.0,3.66,0,12.05,0,0,9693.6,tree_margin.rst

@@ -8,20 +8,20 @@ kurrajong_rss,bench_ipv6_cycles_per_kdesc,3000
 kurrajong_rss,bench_ipv6_latency_cycles,10
 kurrajong_rss,bench_workload_end_ns,13742
 kurrajong_rss,bench_workload_start_ns,7753
-kurrajong_rss,cell_area_um2,9297.45
+kurrajong_rss,cell_area_um2,9693.59
 kurrajong_rss,core_area_um2,25436.6
 kurrajong_rss,die_area_um2,26845.2
 kurrajong_rss,excepted_endpoints,2272
 kurrajong_rss,exceptions,12
-kurrajong_rss,hold_slack_ns,0.003699
+kurrajong_rss,hold_slack_ns,0.012049
 kurrajong_rss,ipv6_cycles_to_plan,1000
 kurrajong_rss,max_delays_ns,13
 kurrajong_rss,period_ns,1
-kurrajong_rss,power_mw,80.3214
-kurrajong_rss,setup_slack_ns,0.01234
+kurrajong_rss,power_mw,80.501
+kurrajong_rss,setup_slack_ns,0.003656
 kurrajong_rss,synth_cells,54531
 kurrajong_rss,timed_endpoints,75211
-kurrajong_rss,wire_length_um,375701
+kurrajong_rss,wire_length_um,382176
 kurrajong_rss_1100mhz,bench_hash_width_bits,96
 kurrajong_rss_1100mhz,bench_idle_end_ns,9112
 kurrajong_rss_1100mhz,bench_idle_start_ns,3291

@@ -11,7 +11,7 @@ block is flat (`kurrajong_rss`), in ASAP7 at 1.0 GHz, with eleven SRAM macros,
 
 ![units, memories and pin groups](runs/kurrajong_rss_units.png)
 
-Ninth route (`make unit-picture` on the signed-off routed database):
+Tenth route (`make unit-picture` on the signed-off routed database):
 registers coloured by unit, other cells grey, the eleven memories dark,
 and the pin groups on their edges. Descriptors enter on the west edge and
 completions leave on the east, returns come in on the south between the
@@ -19,51 +19,67 @@ free-list pairs, and the AXI4-Lite, TAP, scan and clock pins sit on the
 north. The routed layout of the same route, without the M8 and M9 grid, is
 in `runs/kurrajong_rss_layout.png` (`make layout-picture`).
 
-## Current design: the ninth route
+## Current design: the tenth route
 
-The ninth route is the block laid out from synthesis at commit 0941ca5
-with two RTL mends for the interface's concurrency rules (interface,
-Concurrent requests; design review R27 and R28, commit 8c5e567), the bump
-feed points of the frozen outline in the sign-off power file, and a
-hand-off IR report at 1.25 times the signed-off workload
-(`runs/concurrency_repair.rst`).
+The tenth route is the block laid out with the flow of commit ce19019 on
+the RTL of commit 8c5e567 (`runs/tree_margin.rst`, design review R29).
+It carries:
 
-- `QUOTA`, `BORROW` and `LOW_WM` take a write two cycles after the other
-  registers, so a descriptor accepted before the write was presented
-  decides on the old value even as an IPv6 descriptor at width 96, whose
-  decision comes six cycles after acceptance.
-- The hash stage holds a key window reload while a descriptor is between
-  its slices, so every slice of a descriptor hashes with one key.
-- `make random-seeds` runs the bench's random test at seeds 1 to 200 and
-  `make concurrency-sim` a directed bench at widths 96, 144 and 288. Both
-  pass, and both fail with either fault restored (`-fails` targets).
-  Before the mends, 46 of the 200 seeds failed at 1.0 ns.
-- The sign-off power file's feed points now come from the floorplan stage
-  (`make power-sources`, checked in CI). They had been written for the
-  die before freeze, 0.54 um lower.
+- the RTL mends for the interface's concurrency rules (interface,
+  Concurrent requests; design review R27 and R28): `QUOTA`, `BORROW` and
+  `LOW_WM` take a write two cycles after the other registers, so a
+  descriptor accepted before the write was presented decides on the old
+  value even as an IPv6 descriptor at width 96, and the hash stage holds a
+  key window reload while a descriptor is between its slices, so every
+  slice of a descriptor hashes with one key. `make random-seeds` (the
+  bench's random test at seeds 1 to 200) and `make concurrency-sim` (a
+  directed bench at widths 96, 144 and 288) pass, and both fail with
+  either fault restored (`-fails` targets);
+- release 1.1's integration margins as flow settings of every build: hold
+  repaired to 26 ps on the global routes with setup repaired again after
+  it, a clock driver of its own for each memory (70 ps at SS), a sized last
+  buffer for each replaced delay chain and a 24-pin bound on the tree
+  stage's port pass (design review R26), and threshold-voltage swaps made
+  in place by the ECO stage;
+- the balance of the core and control trees taken again after the tree
+  stage's last pass, and the hold between the two clocks taken to 12 ps
+  at FF by the ECO stage, which puts two delay buffers at the control root
+  into SLVT in place;
+- the sign-off configuration's hold goal of 10 ps (`[[goal]]
+  hold_slack_ns`), and `make transitions` (memory clock pins within 70 ps
+  and every pin within 90% of its slew limit at SS) among the own checks;
+- the bump feed points of the frozen outline in the sign-off power file
+  (`make power-sources`, checked in CI), and a hand-off IR report at 1.25
+  times the signed-off workload.
 
-The ninth route was laid out with the files of commit 0941ca5 in an
-empty build folder (synthesis to GDS in 2 h 7 min of run time, detailed
-routing 54 min at 14 threads). Its stages up to the clock tree are those
-of a first layout, whose ECO stage met the incremental routing fault of
-design review R22 and was stopped; the global-route stage's slew margin
-was then raised and the flow run again from global routing (the run
-record gives both). `signoff run signoff/kurrajong_rss.toml -j 8 --record` ended in
-SIGNOFF PASS (28 passed) at the same commit, every own check passed on
-its netlist, and `make handoff` built and read back its views
-(22 of 22 read back, `runs/handoff/summary.txt`). One target of the
-specification is missed: the control tree arrives 35.4 ps after the core
-tree at SS against 30 ps (Known weaknesses). The ninth route has not been
-released from a clean clone.
+The tenth route was laid out in a build folder that held the synthesis,
+floorplan, placement and scan databases of the same RTL and stage
+scripts, so the flow ran from the tree stage: 2 h 20 min of run time to
+the first GDS (global routing 55 min, detailed routing 1 h 0 min at 14
+threads), then 7 min for the ECO stage's hold step, the final reports and
+the GDS.
+`signoff run signoff/kurrajong_rss.toml -j 8 --record` ended in SIGNOFF
+PASS (28 passed, the hold goal among them) on its files at commit
+ce19019, every own check passed on its netlist, and `make handoff` built
+and read back its views (22 of 22 read back, `runs/handoff/summary.txt`).
+The four figures of release 1.1's margins and the specification's tree
+balance are met: hold at FF +12.05 ps in every mode (goal 10 ps), memory
+clock pins at most 67.5 ps at SS (goal 70 ps by the flow's drivers, 100 ps
+by release 1.1's goal), the worst pin at 84.8% of its slew limit (goal
+90%), and the control tree 10.8 ps ahead of the core tree at SS (30 ps
+allowed). Setup at SS came out at +3.66 ps, against +12.34 ps on the ninth
+route and +16.61 ps in release 1.1 (Known weaknesses). The tenth route has
+not been released from a clean clone.
 
 Releases 1.0, 1.1 and the speed grade's development run were built from
-the RTL before the mends and carry both faults. They rebuild at their own
-commits: release 1.0 at 81ec68f, release 1.1 (`make margin` and `make
-margin-signoff`, the ECO scripts in `eco/`) at bdaa7d7, and the grade's
-run (`make signoff GRADE=1100mhz`) at e85b9ee. At the current commit those
-targets would build on the ninth route's RTL and database, which is not
-what they were written for; they stay in the tree as the record of those
-releases, outside the default build and CI.
+the RTL before the mends of R27 and R28 and carry both faults. They
+rebuild at their own commits: release 1.0 at 81ec68f, release 1.1 (`make
+margin` and `make margin-signoff`, the ECO scripts in `eco/`) at bdaa7d7,
+and the grade's run (`make signoff GRADE=1100mhz`) at e85b9ee. The margin
+ECO's scripts and targets stay in the tree as the record of release 1.1,
+outside the default build and CI: the tenth route's flow gives the same
+margins itself, and at the current commit those targets would run on the
+tenth route's database, which is not what they were written for.
 
 ## Release 1.0
 
@@ -185,15 +201,16 @@ different (two runs of the same script differ from each other too).
 
 ## Targets and results
 
-Routed figures in the third column are from the ninth route: the block
-laid out at commit 0941ca5 from an empty build folder (8 threads, detailed
-routing at 14), then a whole `signoff run signoff/kurrajong_rss.toml -j 8
---record` and the own checks on its files at the same commit
-(`runs/concurrency_repair.rst`; figures in `runs/signoff.csv`). Its verdict
-is SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults
-and record not applicable), and `signoff/pending` lists nothing of
-`kurrajong_rss`. Bench figures are from the same run. The eighth route's
-figures, which release 1.0 holds, are in `runs/closure.rst`.
+Routed figures in the third column are from the tenth route: the block
+laid out with the flow of commit ce19019 (8 threads, detailed routing at
+14; section Current design), then a whole `signoff run
+signoff/kurrajong_rss.toml -j 8 --record` and the own checks on its files
+at the same commit (`runs/tree_margin.rst`; figures in
+`runs/signoff.csv`). Its verdict is SIGNOFF PASS (28 checks passed;
+frozen, antenna, rebuilt, levels, faults and record not applicable), and
+`signoff/pending` lists nothing of `kurrajong_rss`. Bench figures are from
+the same run. The eighth route's figures, which release 1.0 holds, are in
+`runs/closure.rst`, and the ninth route's in `runs/concurrency_repair.rst`.
 
 The last column gives release 1.1 from its release run at commit
 bdaa7d7: the whole `signoff run signoff/kurrajong_rss_margin.toml -j 8
@@ -205,20 +222,20 @@ The 1.2 column gives the speed grade's development run at commit e85b9ee
 `signoff run signoff/kurrajong_rss_1100mhz.toml` and the own checks on
 its netlist, `runs/speed_grade.rst`); it is not a release run.
 
-| Target (requirements) | Limit | Measured, ninth route (commit 0941ca5) | Run | State | Release 1.1 (release run at bdaa7d7, `signoff run`) | Release 1.2 (909 ps, development run at e85b9ee, `make signoff GRADE=1100mhz`) |
+| Target (requirements) | Limit | Measured, tenth route (commit ce19019) | Run | State | Release 1.1 (release run at bdaa7d7, `signoff run`) | Release 1.2 (909 ps, development run at e85b9ee, `make signoff GRADE=1100mhz`) |
 |---|---|---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.0 ns, setup uncertainty 30 ps | setup slack +12.34 ps in func, capture and mbist (SS), +161.9 ps (func) at TT | `signoff run` | met | +16.6 ps (capture), +17.3 ps (func, mbist) at SS | 909 ps: +1.56 ps in func, capture and mbist at SS; +108.0 ps (capture) and +109.4 ps at TT |
-| Hold at SS and FF | uncertainty 8 ps, 28 ps between clocks | worst hold slack +3.70 ps at FF in every mode (core to control, `u_regs.rd_data[9]`), +11.5 ps at TT, +16.7 ps at SS | `signoff run` | met | +10.2 ps at FF in every mode, +18.9 ps at SS | +14.8 ps at FF in every mode (goal 10 ps), +22.7 ps at SS |
+| Core clock at SS 0.63 V 100 C | 1.0 ns, setup uncertainty 30 ps | setup slack +3.66 ps in capture, +5.18 ps in func and mbist (SS), +144.6 ps (capture) at TT | `signoff run` | met, with less margin than before (Known weaknesses) | +16.6 ps (capture), +17.3 ps (func, mbist) at SS | 909 ps: +1.56 ps in func, capture and mbist at SS; +108.0 ps (capture) and +109.4 ps at TT |
+| Hold at SS and FF | uncertainty 8 ps, 28 ps between clocks | worst hold slack +12.05 ps at FF in every mode (core to control, `u_regs.rd_data[10]`; goal 10 ps for a top that times the block flat), +26.1 ps at TT, +32.5 ps at SS | `signoff run` goals | met | +10.2 ps at FF in every mode, +18.9 ps at SS | +14.8 ps at FF in every mode (goal 10 ps), +22.7 ps at SS |
 | Control clock, TCK, scan shift | 500 MHz, 50 MHz, 100 MHz | every mode met at SS, TT and FF (slack check, 84 items) | `signoff run` | met | every mode met (slack check, 84 items) | 1818 ps, 50 MHz, 100 MHz: every mode met (slack check, 84 items) |
-| Clock trees | core and control balanced within 30 ps, clock slew 60 ps | control minus core mean arrival +35.4 ps (SS), +22.3 ps (TT), +12.3 ps (FF); clock slew 39.5 ps at TT | final reports, `scripts/clock_insertion.tcl`, `signoff run` | clock slew met; balance missed by 5.4 ps at SS (Known weaknesses) | clocks passes (44 items); clock slew 30.2 ps at TT | clocks passes (44 items); clock slew 32.3 ps; core mean 443.1 ps, control 469.1 ps at SS |
-| Port skew | at most 50 ps at a 1 ns period | 35.3 ps at SS, 23.8 ps at TT, 15.6 ps at FF (`core_clk`) | `signoff run` | met | clocks passes (44 items) | 40.0 ps against 45 ps (5% of 909 ps) |
+| Clock trees | core and control balanced within 30 ps, clock slew 60 ps | control minus core mean arrival -10.8 ps (SS), -10.1 ps (TT), -11.8 ps (FF); clock slew 40.5 ps at TT | final reports, `scripts/clock_insertion.tcl`, `signoff run` | met | clocks passes (44 items); clock slew 30.2 ps at TT | clocks passes (44 items); clock slew 32.3 ps; core mean 443.1 ps, control 469.1 ps at SS |
+| Port skew | at most 50 ps at a 1 ns period | 43.8 ps at SS, 28.3 ps at TT, 19.1 ps at FF (`core_clk`, an early return-slot register) | `signoff run` | met, with 6.2 ps to spare (Known weaknesses) | clocks passes (44 items) | 40.0 ps against 45 ps (5% of 909 ps) |
 | Port budgets | ingress 400 ps, returns 450 ps, completions 500 ps, AXI4-Lite 1.0 ns, test pins 40% | constrained, sdc and slack pass | `signoff run` | met | constrained, sdc and slack pass | the same budgets in ps; constrained, sdc and slack pass |
-| Slew, capacitance, fanout | Liberty limits | electrical passes in every mode and corner (worst slew 312.3 ps at SS against 320, on a clock delay buffer) | `signoff run` | met, narrowly on slew | electrical passes; worst signal slew 274.1 ps at SS (85.6%), memory clock pins at most 70.1 ps | electrical passes; worst signal slew 305.3 ps at SS (95.4%, 33 pins of one MBIST net over the 90% goal, open); memory clock pins at most 68.7 ps |
-| Static IR per rail | 2.4% at the workload's power, 3% at 1.25 times | sign-off: VDD 1.70% (11.9 mV), VSS 1.82% (12.7 mV) at 80.32 mW (TT, full load); hand-off report at 1.25 times (100.40 mW): VDD 13.90 mV (1.99%), VSS 14.20 mV (2.03%), both within 3% (`runs/handoff/ir/ir.log`) | `signoff run`, `make handoff` | met; memory power is an estimate | VDD 1.90% (13.3 mV), VSS 1.83% at 80.52 mW | VDD 2.09% (14.6 mV), VSS 2.01% at 88.53 mW (memory power scaled by 1.1) |
-| Power workload | the larger of full load and MBIST | full load 80.32 mW; MBIST march 72.25 mW (TT, routed netlist) | `signoff run`, `make mbist-power` | full load is the sign-off workload | full load 80.52 mW; MBIST 72.30 mW | full load 88.53 mW; MBIST 79.35 mW |
-| Idle power | at most 15% of full-load cell power | 11.0% (1.219 of 11.104 mW), typical corner, routed parasitics | `make idle-power` | met | 11.4% (1.287 of 11.322 mW) | 11.3% (1.428 of 12.584 mW) |
-| SLVT share | at most 32% of cells | 0.13% (80 cells) | `make slvt-share` | met | 0.14% (88 cells) | 0.75% (501 cells) |
-| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass; the deck ran on 56 of the die's 285 windows, and seeds 1 and 2 passed on 113 in all (`runs/drc_windows_ninth.txt`) | `signoff run` | met on the windows read | drc and lvs pass on the sampled windows | drc and lvs pass; the whole run and seeds 1 to 21 pass, 186 of 285 windows read (`runs/drc_windows_1.2.txt`) |
+| Slew, capacitance, fanout | Liberty limits | electrical passes in every mode and corner; worst pin 271.4 ps at SS (84.8% of 320 ps, a free-list clock gate; goal 90%), memory clock pins at most 67.5 ps at SS (goal 70 ps) | `signoff run`, `make transitions` | met | electrical passes; worst signal slew 274.1 ps at SS (85.6%), memory clock pins at most 70.1 ps | electrical passes; worst signal slew 305.3 ps at SS (95.4%, 33 pins of one MBIST net over the 90% goal, open); memory clock pins at most 68.7 ps |
+| Static IR per rail | 2.4% at the workload's power, 3% at 1.25 times | sign-off: VDD 1.70% (11.9 mV), VSS 1.82% (12.7 mV) at 80.50 mW (TT, full load); hand-off report at 1.25 times (100.63 mW): VDD 13.90 mV (1.99%), VSS 14.30 mV (2.04%), both within 3% (`runs/handoff/ir/ir.log`) | `signoff run`, `make handoff` | met; memory power is an estimate | VDD 1.90% (13.3 mV), VSS 1.83% at 80.52 mW | VDD 2.09% (14.6 mV), VSS 2.01% at 88.53 mW (memory power scaled by 1.1) |
+| Power workload | the larger of full load and MBIST | full load 80.50 mW; MBIST march 72.32 mW (TT, routed netlist) | `signoff run`, `make mbist-power` | full load is the sign-off workload | full load 80.52 mW; MBIST 72.30 mW | full load 88.53 mW; MBIST 79.35 mW |
+| Idle power | at most 15% of full-load cell power | 11.4% (1.284 of 11.282 mW), typical corner, routed parasitics | `make idle-power` | met | 11.4% (1.287 of 11.322 mW) | 11.3% (1.428 of 12.584 mW) |
+| SLVT share | at most 32% of cells | 0.18% (120 cells) | `make slvt-share` | met | 0.14% (88 cells) | 0.75% (501 cells) |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass; the deck ran on 57 of the die's 285 windows DRC_SEEDS | `signoff run` | met on the windows read | drc and lvs pass on the sampled windows | drc and lvs pass; the whole run and seeds 1 to 21 pass, 186 of 285 windows read (`runs/drc_windows_1.2.txt`) |
 | IPv4 throughput | 1,000 cycles a thousand descriptors | 1,000 | bench run test=workload | met | 1,000 (same bench) | 1,000 (same bench) |
 | IPv6 throughput | 288 / width cycles each | 3,000 at width 96 | bench run test=workload | met | 3,000 at width 96 | 3,000 at width 96 |
 | Latency, accept to `cpl_valid` | at most 12 cycles | IPv4 8, IPv6 10, asserted on every uncontended descriptor | bench, all runs | met | IPv4 8, IPv6 10 | IPv4 8, IPv6 10 |
@@ -226,7 +243,7 @@ its netlist, `runs/speed_grade.rst`); it is not a release run.
 | MBIST | march on all eleven macros through the TAP, failing macro and address reported | clean run passes; a stuck bit in each macro in turn is reported with macro, address and bit (12 passed) | `make mbist-sim` | met | 12 passed on the ECO netlist | 12 passed on the routed netlist |
 | Four-state outputs | no control output unknown after reset | 11 passed | `make xcheck-sim` | met | 11 passed | 11 passed |
 | Outline | about 1.3:1 at 53% starting utilization | die 186.192 x 144.180 um, core 181.872 x 139.860 um; die area goal 26,845 um2 | `signoff run` goals | met; frozen | unchanged (frozen outline and placement pass) | the same outline and floorplan; die area goal met |
-| Size | about 50,000 placed cells | 62,064 placed (49,189 logic cells, 54,531 synthesized) | `signoff run` | met | 62,092 placed (80 added, 23 resized, 0 moved) | 66,732 placed (49,012 logic cells, 54,173 synthesized) |
+| Size | about 50,000 placed cells | 66,216 placed (49,189 logic cells, 54,531 synthesized) | `signoff run` | met | 62,092 placed (80 added, 23 resized, 0 moved) | 66,732 placed (49,012 logic cells, 54,173 synthesized) |
 | Function | bench, mutants, coverage | 12 runs pass on RTL and both netlists; mutants 30 of 30 and 20 of 20 (control); lines 98.95%, branches 95.90%; random test seeds 1 to 200 and the concurrency bench at widths 96, 144 and 288 pass | `signoff run`, `make random-seeds concurrency-sim` | met | bench 17 of 17, gate simulation 24 of 24, mutants and coverage pass | open: bench 16 of 17 (random run at 909 ps, R27), so coverage, mutants and gate simulation (22 of 24) are open |
 | Equivalence | routed netlist against synthesis and RTL | equiv and rtl pass (rtl: 93 of 9,031 registers' next states rest on random simulation; both with `scan_en` and `test_mode` at 0) | `signoff run` | met | equiv and rtl pass | equiv and rtl pass against the grade's patched RTL; the patch proved equal to the release RTL (`make grade-rtl-equiv`) |
 
@@ -236,23 +253,23 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 
 Closed:
 
-- The ninth route, at commit 0941ca5: SIGNOFF PASS (28 passed) with every own
-  check passing and the hand-off built (22 of 22 read back). Design review R27
-  and R28 are mended, and the sign-off and hand-off IR follow the frozen
-  outline's bumps and the required condition.
+- The tenth route, at commit ce19019: SIGNOFF PASS (28 passed, the 10 ps
+  hold goal among them) with every own check passing and the hand-off
+  built (22 of 22 read back). It keeps the mends of design review R27
+  and R28 and meets release 1.1's integration margins and the
+  specification's tree balance (design review R29): hold at FF +12.05 ps
+  in every mode, memory clock pins at most 67.5 ps, the worst pin at 84.8%
+  of its slew limit, and the control tree 10.8 ps ahead of the core tree
+  at SS.
 - Releases 1.0 (commit 81ec68f) and 1.1 (commit bdaa7d7) are signed off
   and released, each with SIGNOFF PASS (`--release` too) from a clean
   clone. Both carry the credit and key races of design review R27 and
-  R28, which the ninth route mends.
+  R28, which the tenth route mends.
 
 Open:
 
-- The core and control trees of the ninth route are balanced within
-  35.4 ps at SS (22.3 ps at TT, 12.3 ps at FF), against the 30 ps of the
-  specification (Clock trees).
-- The ninth route has no release run from a clean clone. drc passed on
-  its whole run and on seeds 1 and 2, which read 113 of the die's 285
-  windows (`runs/drc_windows_ninth.txt`); the rest are unread.
+- The tenth route has no release run from a clean clone. drc passed on
+  its whole run, which read 57 of the die's 285 windows DRC_STATUS.
 - Release 1.2, the 1.1 GHz speed grade: routed and timed clean at
   909 ps (SIGNOFF OPEN at e85b9ee) on the RTL before the mends of R27
   and R28. It has not been implemented again at the mended RTL, and its
@@ -265,11 +282,11 @@ Open:
   can't end clean; four attempts are recorded in `runs/margin_eco.rst`,
   and the first layout of the ninth route met it again when its ECO stage
   added one buffer (`runs/concurrency_repair.rst`). A late fix that
-  changes cells costs a whole detailed route.
+  changes cells costs a whole detailed route; the tenth route's hold fix
+  was made by threshold-voltage swaps in place for that reason.
 - drc reads a sample of windows in each run. On release 1.1's layout,
   drc passed on the whole run and on seeds 1 to 20, which read 182 of
-  the die's 285 windows. On the ninth route, the whole run and seeds 1
-  and 2 passed and read 113 of them.
+  the die's 285 windows.
 
 ## RTL freeze
 
@@ -297,7 +314,7 @@ review or a failing test.
   +7.8 and +2.3 ps there). Without `scan_en` the same reports read
   +20.1 and +8.8 ps. Not traced yet.
 - Releases 1.0 and 1.1 and the speed grade's development run carry the
-  credit and key races of design review R27 and R28, which the ninth
+  credit and key races of design review R27 and R28, which the tenth
   route mends.
 - The bench check of the sign-off command runs the twelve runs of the
   design description, the most that it allows. The random runs at seeds
@@ -305,19 +322,30 @@ review or a failing test.
   as an extra bench, which the command runs for coverage and mutants
   only, so the own check `make random-seeds` runs them with seeds 1 to
   200.
-- On the ninth route the control tree's mean arrival lies 35.4 ps after
-  the core tree's at SS, against the 30 ps of the specification (22.3 ps
-  at TT and 12.3 ps at FF). The tree stage balances the two trees with a
-  25 ps lead for the control tree before its last passes, which left the
-  control tree 7.2 ps late by the stage's end, and routing then took
-  39.2 ps off the core mean and 11.0 ps off the control mean. Sign-off
-  timing includes the skew and passes; the worst hold at FF (+3.70 ps) is
-  a core-to-control path. The balance needs to be taken after the stage's
-  last pass, or with a larger lead, in the next layout.
+- Setup at SS on the tenth route is +3.66 ps (capture, on `cpl_ready` to
+  `u_cpl_stage.tail[1]`), against +12.34 ps on the ninth route and
+  +16.61 ps in release 1.1. The 26 ps hold repair on the global routes
+  put about 4,150 more cells on the block (66,216 placed against 62,064)
+  and left +1.80 ps at SS on the global routes. No setup goal binds the
+  block beyond the specification's period, and no swap for setup was made.
+- Port skew of the core clock is 43.8 ps at SS against 50 ps, on an early
+  return-slot register (`u_freelist.return_slot[0][0]`), against 35.3 ps
+  on the ninth route: the tree stage's 24-pin bound moves the return
+  slot's clock gates up instead of its registers, and after repair they
+  lay from -29.5 to +20.0 ps about the mean.
+- The tenth route's hold at FF rests on two `BUFx2` delay buffers at the
+  control root put into SLVT by the ECO stage: the global routes had read
+  +22.9 ps on the register read data from core to control, and the
+  extracted layout +9.36 ps. The hold margin on the global routes does not
+  yet allow for that loss on the crossings between the two clocks.
 - `ret_ready` can fall for single cycles while a refill and a return compete.
 - After `rst_n`, a standing MBIST request starts nothing: `MBIST_CTRL` must be
   written 0 and then 1.
-- On release 1.1, the flow's shift report (copied into the
+- The hand-off's mode constraints of the tenth route, as of releases 1.0
+  and 1.1, are written in one session with SS and FF loaded, so their port
+  budgets name one reference register for both corners, where sign-off
+  takes one a corner (design review R25; only the speed grade's hand-off
+  writes one session a corner). On release 1.1, the flow's shift report (copied into the
   hand-off's `timing/`) reads hold at FF of +3.32 ps on `scan_out[9]`,
   where sign-off's shift mode reads +10.24 ps at worst and +26.9 ps on that
   port; on release 1.0 the two worst were +2.26 and +3.46 ps. The port
@@ -329,15 +357,20 @@ review or a failing test.
   views of the candidate).
 - The flow's own shift report times `scan_en` into every SE pin, which the
   sign-off command holds constant. It reads the `scan_en` paths that
-  sign-off leaves out, and 0.9 ps more hold at FF on a scan hop whose
+  sign-off leaves out (on the tenth route -5.81 ps at SS and -7.45 ps at
+  FF from `scan_en`, +24.44 and +10.79 ps without it), and 0.9 ps more hold at FF on a scan hop whose
   capture clock passes a test clock gate; func times that hop alike in
   both.
 - A late fix that changes cells still goes through a whole detailed
   route, in the flow or as in the margin ECO, since incremental routing
   has not ended clean on this block (Status). Timing-only fixes can be
-  made in place by threshold voltage, as the margin ECO does for setup.
-  From an empty build folder to the GDS took 2 h 7 min on the ninth route,
-  54 min of it in detailed routing at 14 threads.
+  made in place by threshold voltage, as the margin ECO does for setup and
+  the ECO stage for the hold between the core and control clocks. From an
+  empty build folder to the GDS took 2 h 7 min on the ninth route, 54 min
+  of it in detailed routing at 14 threads; the tenth route took 2 h 20 min
+  from the tree stage, with 55 min of global routing (most of it the 26 ps
+  hold repair, which updates the global routes of each buffer's nets) and
+  1 h 0 min of detailed routing.
 - Memory power and timing rest on typical-only macro views. The
   sign-off workload counts each memory at its Liberty view's power plus
   the specification's figure, so the power, drop and memory path figures
@@ -345,7 +378,7 @@ review or a failing test.
 - Detailed routing of releases 1.0 and 1.1 ran at 8 threads, not the
   14 of `ROUTE_THREADS`, because `flow/kit.tcl` sets the session's thread
   count from `THREADS`. The stage now passes `ROUTE_THREADS` as `THREADS`,
-  and the ninth route was routed at 14 threads.
+  and the ninth and tenth routes were routed at 14 threads.
 - The global-route stage does not write its database byte for byte
   again: two runs of the same script on release 1.0's tree wrote two
   different `6_1_global_route.odb` files, equal in DEF and routing guides
@@ -390,11 +423,17 @@ Other targets: `make synth`, `make floorplan`, `make ir`, `make place`,
 sets its thread count), `make eco` (the ECO stage on the routed database,
 which makes `6_final`: register clock nets still over 57 ps at SS split,
 then electrical, setup and hold repair to zero slack, with only the
-changed nets routed again, or a copy when nothing changes), `make final`, `make gds`, `make layout-picture`, `make unit-picture`, and
+changed nets routed again, or a copy when nothing changes, then the hold
+between the core and control clocks at FF taken to `ECO_CROSSING_HOLD`,
+12 ps, by SLVT delay buffers at the control root, in place), `make final`, `make gds`, `make layout-picture`, `make unit-picture`, and
 the own checks `make check-registers check-scan scan-sim mbist-sim
-xcheck-sim slvt-share idle-power mbist-power random-seeds concurrency-sim`
-(each with a `-fails` twin that must reject its bad input), with `make
-clock-tree-power` for the idle power of the tree cells by kind. `make
+xcheck-sim slvt-share idle-power mbist-power transitions random-seeds
+concurrency-sim` (each with a `-fails` twin that must reject its bad
+input), with `make clock-tree-power` for the idle power of the tree
+cells by kind. `make transitions` checks the memory clock pins within
+70 ps and every pin within 90% of its slew limit at SS; `make
+transitions-fails` must see it reject 50 ps and 80% on the same
+database, and it failed on the ninth route's (`runs/tree_margin.rst`). `make
 power-sources` writes the sign-off power file's bump feed points from the
 floorplan stage (`scripts/power_sources`), and `make handoff-ir-fails`
 must see the hand-off summary reject an IR report without its condition
@@ -414,7 +453,9 @@ from the final reports to `runs/paths/`. The build goes to `build/`, and a
 stage is rebuilt when the content of its inputs changes. The full flow to
 the GDS took 2 h 7 min on the ninth route (8 threads, detailed routing
 at 14 with a peak of 26.6 GB), and a whole `signoff run -j 8` 21 minutes
-more. The margin ECO (`make margin`, `make margin-signoff`, `eco/`) and
+more; on the tenth route, from the tree stage, 2 h 27 min with the ECO
+stage's hold step (detailed routing peak 27.3 GB), and the sign-off run
+20 min. The margin ECO (`make margin`, `make margin-signoff`, `eco/`) and
 the speed grade (`GRADE=1100mhz`) build at their own commits, bdaa7d7
 and e85b9ee (section Current design).
 

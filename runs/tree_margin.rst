@@ -318,3 +318,17 @@ hold buffers too since commit ce19019, and ``make check-scan-fails`` sees
 it reject a netlist in which the second stage takes the first stage's
 input instead (``tests/cases/sync_data_cut``). The chains themselves did
 not change: ``4_scan_chains.txt`` is the ninth route's.
+
+drc seeds 1 and 2 (``signoff run signoff/kurrajong_rss.toml --only drc
+--seed N -j 3``) passed on the tenth route; with the whole run they read
+110 of the die's 285 windows (``runs/drc_windows_tenth.txt``).
+
+Hand-off
+--------
+
+``make handoff`` on the tenth route's files: 22 of 22 views read back
+(``runs/handoff/summary.txt``). The IR report at 1.25 times full load
+(100.63 mW: 86.52 mW of memories, 14.10 mW over 65,892 cells) reads
+13.90 mV (1.99%) on VDD and 14.30 mV (2.04%) on VSS, both within 3%.
+``make handoff-fails`` and ``make handoff-ir-fails`` rejected their
+damaged views and reports.

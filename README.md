@@ -413,9 +413,9 @@ detailed route running beside it. Since commit d11bb30, `signoff run --early`
 runs at make's thread count and beside `check-floorplan-fails` (158 s at 6
 threads on the eighth route's placed database, against 318 s on one),
 and stage stamps take a temporary name of their own, so that two makes can
-check them side by side. `.ci/run` on a new clone of commit 0941ca5, with an
-empty build folder and an empty `HOME`, took 1,214 s (10 passed, 0 failed),
-with the ninth route's global-route stage running beside it.
+check them side by side. `.ci/run` on a new clone of commit 2c57e01, with an
+empty build folder and an empty `HOME`, took 1,207 s (10 passed, 0
+failed), with a drc run of the sign-off command beside it for most of that time.
 
 Other targets: `make synth`, `make floorplan`, `make ir`, `make place`,
 `make scan`, `make cts`, `make global_route` (register clock nets over

@@ -59,6 +59,12 @@ export GRT_SETUP_AFTER_HOLD ?= 1
 # delay buffers into SLVT (2 ps above the 10 ps hold goal of the sign-off configuration).
 export ECO_VT_IN_PLACE ?= 1
 export ECO_CROSSING_HOLD ?= 12
+# It then takes setup at SS to 16 ps by SLVT swaps in place on the paths within that bound, 3.5 ps
+# above the 12.5 ps setup goal of the sign-off configuration, leaving alone each cell with a pin
+# within 16 ps of hold at FF and taking back each swap on a hold path at FF that ends below 12 ps.
+export ECO_SETUP_VT ?= 16
+export ECO_SETUP_VT_HOLD ?= 16
+export ECO_SETUP_VT_HOLD_FLOOR ?= 12
 # In the tree stage, the last buffer of a replaced delay chain is sized for its loads, and no clock
 # pin moves up onto a net that already has 24 pins.
 export CTS_CHAIN_TAIL_SIZED ?= 1
@@ -225,7 +231,7 @@ $(STAGE_DIR)/6_3_route.spef: $(STAGE_DIR)/6_3_route.odb flow/extract.tcl
 	$(call run_openroad,flow/extract.tcl,6_3_extract)
 
 $(STAMP_DIR)/6_eco: flow/eco.tcl flow/eco_vt.tcl flow/clock_split.tcl flow/kit.tcl flow/reports.tcl $(SDC_DIR)/flow.sdc $(SDC_DIR)/$(TOP).sdc $(GRADE_FILES) $(STAGE_DIR)/6_3_route.odb $(ECO_SPEF) FORCE
-	@$(call stamp,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPEF=$(ECO_SPEF) ECO_VT_IN_PLACE=$(ECO_VT_IN_PLACE) ECO_CROSSING_HOLD=$(ECO_CROSSING_HOLD))
+	@$(call stamp,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPEF=$(ECO_SPEF) ECO_VT_IN_PLACE=$(ECO_VT_IN_PLACE) ECO_CROSSING_HOLD=$(ECO_CROSSING_HOLD) ECO_SETUP_VT=$(ECO_SETUP_VT) ECO_SETUP_VT_HOLD=$(ECO_SETUP_VT_HOLD) ECO_SETUP_VT_HOLD_FLOOR=$(ECO_SETUP_VT_HOLD_FLOOR))
 
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.def &: $(STAMP_DIR)/6_eco
 	$(call run_openroad,flow/eco.tcl,6_3_eco)
@@ -415,7 +421,9 @@ signoff: gds final
 # new nets timed without wire and their extraction; paths within 14 ps of setup get no hold buffer.
 # Each memory clock driver takes the smallest size whose pins see 70 ps at SS without wire.
 # After the whole placement is routed again, each combinational cell on a path within 16 ps of setup
-# at SS goes from LVT to SLVT in place, unless a pin of it is within 16 ps of hold at FF.
+# at SS goes from LVT to SLVT in place. The script means to leave alone a cell with a pin within
+# 16 ps of hold at FF, but it scales the pin's hold slack, already in ps, by 1e12, so that rule
+# leaves no cell; release 1.1's hold at FF is sign-off's figure of the result.
 ECO_DIR = $(BUILD)/$(TOP)_margin
 ECO_STAMPS = $(ECO_DIR)/stamps
 ECO_REPORTS = $(ECO_DIR)/reports

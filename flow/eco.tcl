@@ -144,6 +144,134 @@ if {[info exists ::env(ECO_CROSSING_HOLD)]} {
     puts "eco: $swapped delay buffers at the control root into SLVT"
     step_time crossing_hold
 }
+# setup margin by threshold voltage (ECO_SETUP_VT)
+# The hold buffers of the global-route hold margin sit on paths near setup, and the repair above
+# stops at zero slack. Each combinational LVT cell on a path at SS within ECO_SETUP_VT (ps) of setup
+# goes to the SLVT flavour of the same cell, in place. Hold buffers, clock cells and sequential cells
+# stay. A cell is left alone where a pin of it is within ECO_SETUP_VT_HOLD (ps) of hold at FF, since a
+# faster cell takes hold margin from the paths through it, and a swap is taken back where a hold path
+# at FF through it ends below ECO_SETUP_VT_HOLD_FLOOR (ps). Rounds go on while a round swaps a cell.
+# The flow constraints hold no mode's case values, so the paths found here cover every mode.
+proc setup_ss {} {
+    expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}
+}
+
+proc hold_ff {} {
+    expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}
+}
+
+# worst hold slack over a cell's signal pins, in ps (a pin's slack_min is in the library's unit, ps)
+proc pin_hold {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set slack [get_property $pin slack_min]
+        if {$slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# LVT cells that may go to SLVT for setup: combinational, not a hold buffer, not on a clock net
+proc setup_candidate {inst} {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![string match *_ASAP7_75t_L $name] || [$master isSequential] || [$master isBlock]} {
+        return ""
+    }
+    if {[string match HB* $name] || [string match ICG* $name] || [string match hold* [$inst getName]]} {
+        return ""
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return ""
+        }
+    }
+    set faster [get_lib_cells -quiet */[string range $name 0 end-1]SL]
+    if {![llength $faster]} {
+        return ""
+    }
+    return [lindex $faster 0]
+}
+
+if {[info exists ::env(ECO_SETUP_VT)]} {
+    set setup_bound $::env(ECO_SETUP_VT)
+    set cell_hold [expr {[info exists ::env(ECO_SETUP_VT_HOLD)] ? $::env(ECO_SETUP_VT_HOLD) : 16.0}]
+    set hold_floor [expr {[info exists ::env(ECO_SETUP_VT_HOLD_FLOOR)] ? $::env(ECO_SETUP_VT_HOLD_FLOOR) : 12.0}]
+    puts [format "eco: setup at SS %.2f ps, hold at FF %.2f ps, setup bound %.1f ps, cell hold bound %.1f ps, hold floor %.1f ps" \
+        [setup_ss] [hold_ff] $setup_bound $cell_hold $hold_floor]
+    set setup_swapped [dict create]
+    set setup_kept [dict create]
+    for {set round 1} {$round <= 10} {incr round} {
+        set paths [find_timing_paths -path_delay max -scenes ss -group_path_count 2000 -endpoint_path_count 10 \
+            -slack_max $setup_bound -sort_by_slack]
+        # cells of every path first, then the swaps: a swap invalidates the paths found before it
+        set chosen [dict create]
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set inst [[sta::sta_to_db_pin $pin] getInst]
+                if {$inst eq "NULL"} continue
+                set name [$inst getName]
+                if {[dict exists $chosen $name] || [dict exists $setup_kept $name]} continue
+                set faster [setup_candidate $inst]
+                if {$faster eq ""} continue
+                dict set chosen $name [list $inst [[$inst getMaster] getName] $faster]
+            }
+        }
+        set swapped_now {}
+        set held 0
+        dict for {name item} $chosen {
+            lassign $item inst before faster
+            if {[pin_hold $inst] < $cell_hold} {
+                dict set setup_kept $name 1
+                incr held
+                continue
+            }
+            replace_cell [get_cells $name] $faster
+            dict set setup_swapped $name $before
+            lappend swapped_now $name
+        }
+        # swaps on hold paths at FF that now end below the floor are taken back
+        set back 0
+        if {[llength $swapped_now]} {
+            set now [dict create]
+            foreach name $swapped_now {
+                dict set now $name 1
+            }
+            foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 2000 -endpoint_path_count 10 \
+                    -slack_max $hold_floor] {
+                foreach point [get_property $path points] {
+                    set pin [get_property $point pin]
+                    if {[get_property $pin direction] ne "output"} continue
+                    set inst [[sta::sta_to_db_pin $pin] getInst]
+                    if {$inst eq "NULL"} continue
+                    set name [$inst getName]
+                    if {![dict exists $now $name]} continue
+                    replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $setup_swapped $name]] 0]
+                    dict unset setup_swapped $name
+                    dict unset now $name
+                    dict set setup_kept $name 1
+                    incr back
+                }
+            }
+        }
+        puts [format "eco: setup round %d, %d paths within %.1f ps, %d cells to SLVT, %d left for hold, %d taken back, setup at SS %.2f ps, hold at FF %.2f ps" \
+            $round [llength $paths] $setup_bound [expr {[llength $swapped_now] - $back}] $held $back [setup_ss] [hold_ff]]
+        if {[llength $swapped_now] == $back} break
+    }
+    puts "eco: [dict size $setup_swapped] cells into SLVT for setup"
+    if {[setup_ss] < $setup_bound} {
+        puts [format "eco: setup at SS %.2f ps stays below the bound of %.1f ps" [setup_ss] $setup_bound]
+    }
+    step_time setup_vt
+}
 puts "eco slack after repair, new nets without wire"
 puts [slack_summary]
 

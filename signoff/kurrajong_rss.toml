@@ -11,6 +11,11 @@ gds = "build/kurrajong_rss/6_final.gds"
 figure = "hold_slack_ns"
 min = 0.010
 
+# setup margin at SS of release 1.1, so that hold repair gives up no setup against release 1.0
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0125
+
 # the random run at the seeds that met the credit and key races of design review R27 and R28
 [[extra_bench]]
 top = "kurrajong_rss_tb"

@@ -370,3 +370,21 @@ and the test or run that covers it.
        checks, both failing on the ninth route and passing on the tenth;
        the clock insertion of the tenth route at SS, TT and FF
        (``runs/tree_margin.rst``)
+   * - R30
+     - The tenth route met R29's figures but gave up release 1.1's setup
+       margin: +3.66 ps at SS (capture, ``cpl_ready`` to
+       ``u_cpl_stage.tail[1]``) against the 12.5 ps that release 1.1 kept
+       so that its hold repair lost no setup against release 1.0. The
+       26 ps hold repair on the global routes puts hold buffers on paths
+       near setup, and the stages after it repair setup to 5 ps and then
+       to zero
+     - serious
+     - The ECO stage takes setup at SS to 16 ps by putting the LVT
+       combinational cells of the paths within that bound into SLVT in
+       place, leaving hold buffers, clock cells and any cell within 16 ps
+       of hold at FF, and taking back a swap on a hold path at FF that
+       would end below 12 ps. The sign-off configuration carries the
+       12.5 ps setup goal
+     - the sign-off setup goal, failing on the tenth route's files
+       (0.003656) and passing after the step (+22.42 ps at SS); hold at FF
+       +12.05 ps unchanged (``runs/setup_margin.rst``)

@@ -85,7 +85,7 @@ port, in the func mode (``scripts/clock_insertion.tcl``, one corner a
 session, on each database's extracted SPEF). The memories are clocked
 ahead of the registers for their input hold.
 
-.. list-table:: Clock insertion delay of the tenth route (commit ce19019), earliest, mean and latest (ps)
+.. list-table:: Clock insertion delay of the tenth route (commit ce19019; the setup swaps of commit 093f561 touch no clock cell, and the final reports' clock arrivals are the same), earliest, mean and latest (ps)
    :header-rows: 1
 
    * - Path
@@ -113,8 +113,8 @@ clocked 56.2 ps ahead of the core mean at SS for their input hold. A top
 that balances its own tree to the block's should take the insertion
 delays of this table. Releases 1.0 and 1.1 have the tables below.
 
-Hold margin of the tenth route by sign-off (commit ce19019), worst slack
-in each mode:
+Hold margin of the tenth route by sign-off (commit 093f561, the same as
+at commit ce19019), worst slack in each mode:
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +144,11 @@ The worst path at FF in every mode is the register read data from
 ``core_clk`` to ``ctrl_clk`` (``u_regs.rd_data[10]`` to
 ``u_axil.axil_rdata[10]``). Flat timing at a top has read hold inside a
 block 4 to 6 ps worse than the block alone, so the block keeps at least
-10 ps at FF (the sign-off configuration's goal). Setup at SS is +3.66 ps
-(capture, on ``cpl_ready``) and +5.18 ps (func, mbist).
+10 ps at FF (the sign-off configuration's goal). Setup at SS is
++22.42 ps (capture, on ``cpl_ready``) and +22.58 ps (func, mbist, on the
+credit state), against the configuration's goal of 12.5 ps, and +155.4 ps
+(capture) at TT; the ECO stage put 87 cells of the paths within 16 ps of
+setup into SLVT in place to give it.
 
 .. list-table:: Clock insertion delay of release 1.0, earliest, mean and latest (ps)
    :header-rows: 1
@@ -329,7 +332,7 @@ power (full load), measured from its bump pads to its cells. That is the
 block's share of the chip's static drop budget. The drop of the package,
 bumps and any chip-level grid above the pads adds to it, so the chip must
 allot the block this 3% and budget its own levels separately. In the
-tenth route (commit ce19019) the full-load workload draws 80.50 mW at
+tenth route (commit 093f561) the full-load workload draws 80.50 mW at
 TT and the MBIST march 72.32 mW. At 80.50 mW sign-off reads the
 block's own drop as 1.70% on VDD (11.9 mV) and 1.82% on VSS (12.7 mV),
 about 2.12% and 2.27% when scaled to 1.25 times. The hand-off's IR
@@ -420,20 +423,22 @@ ports at one corner should expect port slack to move by a few picoseconds
 with the reference (see the margin ECO's record); the tenth route's mode
 constraints are written the same way. Releases 1.0 and 1.1 carry the
 credit and key races of design review R27 and R28. The tenth route's
-views (commit ce19019, ``runs/handoff/summary.txt``, 22 of 22 read back)
+views (commit 093f561, ``runs/handoff/summary.txt``, 22 of 22 read back)
 supersede both for a new integration. Against release 1.1 they keep
-more hold at FF (+12.05 ps in every mode against +10.24 ps), memory clock
-pins at most 67.5 ps at SS (70.1 ps), a worst pin at 84.8% of its slew
-limit (85.6%) and the trees balanced within 11.8 ps, and they give up:
+more setup at SS (+22.42 ps in capture and +22.58 ps in func and mbist,
+against +16.61 and +17.27 ps), more hold at FF (+12.05 ps in every mode
+against +10.24 ps), memory clock pins at most 67.5 ps at SS (70.1 ps), a
+worst pin at 84.8% of its slew limit (85.6%) and the trees balanced
+within 11.8 ps, and they give up:
 
-- setup margin at SS: +3.66 ps (capture) and +5.18 ps (func, mbist),
-  against +16.61 and +17.27 ps;
 - port skew of ``core_clk``: 43.8 ps at SS against the 50 ps limit, on an
   early return-slot register, so a top that times the block's ports
   flat has less room where it takes the block's mean clock arrival as
   the reference;
 - size: 66,216 placed cells against 62,092, most of the difference hold
-  buffers of the 26 ps repair on the global routes.
+  buffers of the 26 ps repair on the global routes;
+- leakage: 207 SLVT cells (0.31%) against 88 (0.14%), with idle power at
+  11.4% of full load in both.
 
 The memories are clocked 56.2 ps ahead of the core mean at SS, against
 74.2 ps in release 1.1 (the tree stage aims at 50 ps on its estimates);

@@ -265,7 +265,12 @@ The first version queried hold between swaps and read a setup slack of
 -549 ps after them, which a fresh session with the same 23 swaps did not
 see (+17.71 ps); the committed script queries every candidate first and
 swaps in one pass, and the final reports and sign-off time the result in
-sessions of their own. No candidate was kept for hold. The swaps take the
+sessions of their own. No candidate was kept for hold, and none could be:
+the script multiplies a pin's ``slack_min``, which OpenSTA gives in the
+library's unit (ps), by 1e12, so every pin reads far above 16 ps (found
+later, when the same rule went into the flow's ECO stage; a session on the
+tenth route read ``slack_min`` of ``_55538_/Y`` as 80.84). The hold at FF
+of release 1.1 is sign-off's figure of the result, +10.24 ps. The swaps take the
 frozen check's resized count to 23.
 
 Results

@@ -41,3 +41,4 @@ tenth route tree stage (balance taken again after the last pass),96,clock tree,5
 tenth route (26 ps hold margin and memory clock drivers),96,global route,54531,,181.872 x 139.860,53.0,1.80,0,22.88,0,not run,,tree_margin.rst
 tenth route before the ECO stage's crossing hold step (final reports),96,detailed route,54531,,181.872 x 139.860,53.0,4.11,0,9.36,0,not run,,tree_margin.rst
 tenth route (signed off at ce19019),96,signoff whole run,54531,66216,181.872 x 139.860,53.0,3.66,0,12.05,0,0,9693.6,tree_margin.rst
+tenth route with the ECO setup step (signed off at 093f561),96,signoff whole run,54531,66216,181.872 x 139.860,53.0,22.42,0,12.05,0,0,9693.6,setup_margin.rst

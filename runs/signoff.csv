@@ -17,8 +17,8 @@ kurrajong_rss,hold_slack_ns,0.012049
 kurrajong_rss,ipv6_cycles_to_plan,1000
 kurrajong_rss,max_delays_ns,13
 kurrajong_rss,period_ns,1
-kurrajong_rss,power_mw,80.501
-kurrajong_rss,setup_slack_ns,0.003656
+kurrajong_rss,power_mw,80.5036
+kurrajong_rss,setup_slack_ns,0.022418
 kurrajong_rss,synth_cells,54531
 kurrajong_rss,timed_endpoints,75211
 kurrajong_rss,wire_length_um,382176

@@ -22,8 +22,9 @@ in `runs/kurrajong_rss_layout.png` (`make layout-picture`).
 ## Current design: the tenth route
 
 The tenth route is the block laid out with the flow of commit ce19019 on
-the RTL of commit 8c5e567 (`runs/tree_margin.rst`, design review R29).
-It carries:
+the RTL of commit 8c5e567 (`runs/tree_margin.rst`, design review R29),
+and taken through the ECO stage of commit 093f561, which adds the setup
+step (`runs/setup_margin.rst`, design review R30). It carries:
 
 - the RTL mends for the interface's concurrency rules (interface,
   Concurrent requests; design review R27 and R28): `QUOTA`, `BORROW` and
@@ -45,9 +46,15 @@ It carries:
   stage's last pass, and the hold between the two clocks taken to 12 ps
   at FF by the ECO stage, which puts two delay buffers at the control root
   into SLVT in place;
-- the sign-off configuration's hold goal of 10 ps (`[[goal]]
-  hold_slack_ns`), and `make transitions` (memory clock pins within 70 ps
-  and every pin within 90% of its slew limit at SS) among the own checks;
+- setup at SS taken to 16 ps on the flow constraints by the ECO stage,
+  which puts the LVT combinational cells of the paths within that bound
+  into SLVT in place (87 cells), leaving hold buffers, clock cells and
+  any cell within 16 ps of hold at FF, and taking back a swap on a hold
+  path at FF that would end below 12 ps;
+- the sign-off configuration's goals of 10 ps hold and 12.5 ps setup
+  (`[[goal]] hold_slack_ns` and `setup_slack_ns`, release 1.1's), and
+  `make transitions` (memory clock pins within 70 ps and every pin within
+  90% of its slew limit at SS) among the own checks;
 - the bump feed points of the frozen outline in the sign-off power file
   (`make power-sources`, checked in CI), and a hand-off IR report at 1.25
   times the signed-off workload.
@@ -56,20 +63,20 @@ The tenth route was laid out in a build folder that held the synthesis,
 floorplan, placement and scan databases of the same RTL and stage
 scripts, so the flow ran from the tree stage: 2 h 20 min of run time to
 the first GDS (global routing 55 min, detailed routing 1 h 0 min at 14
-threads), then 7 min for the ECO stage's hold step, the final reports and
-the GDS.
+threads). A copy of that build folder then went through the ECO stage of
+commit 093f561, the final reports and the GDS in 8 min 40 s, with no
+earlier stage run again.
 `signoff run signoff/kurrajong_rss.toml -j 8 --record` ended in SIGNOFF
-PASS (28 passed, the hold goal among them) on its files at commit
-ce19019, every own check passed on its netlist, and `make handoff` built
-and read back its views (22 of 22 read back, `runs/handoff/summary.txt`).
-The four figures of release 1.1's margins and the specification's tree
-balance are met: hold at FF +12.05 ps in every mode (goal 10 ps), memory
-clock pins at most 67.5 ps at SS (goal 70 ps by the flow's drivers, 100 ps
-by release 1.1's goal), the worst pin at 84.8% of its slew limit (goal
+PASS (28 passed, the hold and setup goals among them) on its files at
+commit 093f561, every own check passed on its netlist, and `make handoff`
+built and read back its views (22 of 22 read back,
+`runs/handoff/summary.txt`). Release 1.1's five margins and the
+specification's tree balance are met: setup at SS +22.42 ps (goal
+12.5 ps), hold at FF +12.05 ps in every mode (goal 10 ps), memory clock
+pins at most 67.5 ps at SS (goal 70 ps by the flow's drivers, 100 ps by
+release 1.1's goal), the worst pin at 84.8% of its slew limit (goal
 90%), and the control tree 10.8 ps ahead of the core tree at SS (30 ps
-allowed). Setup at SS came out at +3.66 ps, against +12.34 ps on the ninth
-route and +16.61 ps in release 1.1 (Known weaknesses). The tenth route has
-not been released from a clean clone.
+allowed). The tenth route has not been released from a clean clone.
 
 Releases 1.0, 1.1 and the speed grade's development run were built from
 the RTL before the mends of R27 and R28 and carry both faults. They
@@ -203,9 +210,10 @@ different (two runs of the same script differ from each other too).
 
 Routed figures in the third column are from the tenth route: the block
 laid out with the flow of commit ce19019 (8 threads, detailed routing at
-14; section Current design), then a whole `signoff run
-signoff/kurrajong_rss.toml -j 8 --record` and the own checks on its files
-at the same commit (`runs/tree_margin.rst`; figures in
+14; section Current design) and taken through the ECO stage of commit
+093f561, then a whole `signoff run signoff/kurrajong_rss.toml -j 8
+--record` and the own checks on its files at commit 093f561
+(`runs/setup_margin.rst`, `runs/tree_margin.rst`; figures in
 `runs/signoff.csv`). Its verdict is SIGNOFF PASS (28 checks passed;
 frozen, antenna, rebuilt, levels, faults and record not applicable), and
 `signoff/pending` lists nothing of `kurrajong_rss`. Bench figures are from
@@ -222,9 +230,9 @@ The 1.2 column gives the speed grade's development run at commit e85b9ee
 `signoff run signoff/kurrajong_rss_1100mhz.toml` and the own checks on
 its netlist, `runs/speed_grade.rst`); it is not a release run.
 
-| Target (requirements) | Limit | Measured, tenth route (commit ce19019) | Run | State | Release 1.1 (release run at bdaa7d7, `signoff run`) | Release 1.2 (909 ps, development run at e85b9ee, `make signoff GRADE=1100mhz`) |
+| Target (requirements) | Limit | Measured, tenth route (commit 093f561) | Run | State | Release 1.1 (release run at bdaa7d7, `signoff run`) | Release 1.2 (909 ps, development run at e85b9ee, `make signoff GRADE=1100mhz`) |
 |---|---|---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.0 ns, setup uncertainty 30 ps | setup slack +3.66 ps in capture, +5.18 ps in func and mbist (SS), +144.6 ps (capture) at TT | `signoff run` | met, with less margin than before (Known weaknesses) | +16.6 ps (capture), +17.3 ps (func, mbist) at SS | 909 ps: +1.56 ps in func, capture and mbist at SS; +108.0 ps (capture) and +109.4 ps at TT |
+| Core clock at SS 0.63 V 100 C | 1.0 ns, setup uncertainty 30 ps | setup slack +22.42 ps in capture, +22.58 ps in func and mbist (SS; goal 12.5 ps, release 1.1's), +155.4 ps (capture) at TT | `signoff run` goals | met | +16.6 ps (capture), +17.3 ps (func, mbist) at SS | 909 ps: +1.56 ps in func, capture and mbist at SS; +108.0 ps (capture) and +109.4 ps at TT |
 | Hold at SS and FF | uncertainty 8 ps, 28 ps between clocks | worst hold slack +12.05 ps at FF in every mode (core to control, `u_regs.rd_data[10]`; goal 10 ps for a top that times the block flat), +26.1 ps at TT, +32.5 ps at SS | `signoff run` goals | met | +10.2 ps at FF in every mode, +18.9 ps at SS | +14.8 ps at FF in every mode (goal 10 ps), +22.7 ps at SS |
 | Control clock, TCK, scan shift | 500 MHz, 50 MHz, 100 MHz | every mode met at SS, TT and FF (slack check, 84 items) | `signoff run` | met | every mode met (slack check, 84 items) | 1818 ps, 50 MHz, 100 MHz: every mode met (slack check, 84 items) |
 | Clock trees | core and control balanced within 30 ps, clock slew 60 ps | control minus core mean arrival -10.8 ps (SS), -10.1 ps (TT), -11.8 ps (FF); clock slew 40.5 ps at TT | final reports, `scripts/clock_insertion.tcl`, `signoff run` | met | clocks passes (44 items); clock slew 30.2 ps at TT | clocks passes (44 items); clock slew 32.3 ps; core mean 443.1 ps, control 469.1 ps at SS |
@@ -233,8 +241,8 @@ its netlist, `runs/speed_grade.rst`); it is not a release run.
 | Slew, capacitance, fanout | Liberty limits | electrical passes in every mode and corner; worst pin 271.4 ps at SS (84.8% of 320 ps, a free-list clock gate; goal 90%), memory clock pins at most 67.5 ps at SS (goal 70 ps) | `signoff run`, `make transitions` | met | electrical passes; worst signal slew 274.1 ps at SS (85.6%), memory clock pins at most 70.1 ps | electrical passes; worst signal slew 305.3 ps at SS (95.4%, 33 pins of one MBIST net over the 90% goal, open); memory clock pins at most 68.7 ps |
 | Static IR per rail | 2.4% at the workload's power, 3% at 1.25 times | sign-off: VDD 1.70% (11.9 mV), VSS 1.82% (12.7 mV) at 80.50 mW (TT, full load); hand-off report at 1.25 times (100.63 mW): VDD 13.90 mV (1.99%), VSS 14.30 mV (2.04%), both within 3% (`runs/handoff/ir/ir.log`) | `signoff run`, `make handoff` | met; memory power is an estimate | VDD 1.90% (13.3 mV), VSS 1.83% at 80.52 mW | VDD 2.09% (14.6 mV), VSS 2.01% at 88.53 mW (memory power scaled by 1.1) |
 | Power workload | the larger of full load and MBIST | full load 80.50 mW; MBIST march 72.32 mW (TT, routed netlist) | `signoff run`, `make mbist-power` | full load is the sign-off workload | full load 80.52 mW; MBIST 72.30 mW | full load 88.53 mW; MBIST 79.35 mW |
-| Idle power | at most 15% of full-load cell power | 11.4% (1.284 of 11.282 mW), typical corner, routed parasitics | `make idle-power` | met | 11.4% (1.287 of 11.322 mW) | 11.3% (1.428 of 12.584 mW) |
-| SLVT share | at most 32% of cells | 0.18% (120 cells) | `make slvt-share` | met | 0.14% (88 cells) | 0.75% (501 cells) |
+| Idle power | at most 15% of full-load cell power | 11.4% (1.285 of 11.285 mW), typical corner, routed parasitics | `make idle-power` | met | 11.4% (1.287 of 11.322 mW) | 11.3% (1.428 of 12.584 mW) |
+| SLVT share | at most 32% of cells | 0.31% (207 cells: 87 for setup and 2 for the crossing hold by the ECO stage, the rest from the repairs before routing) | `make slvt-share` | met | 0.14% (88 cells) | 0.75% (501 cells) |
 | DRC, LVS | no class of error beyond a stock block's | drc and lvs pass; the whole run and seeds 1 and 2 passed and read 110 of the die's 285 windows (`runs/drc_windows_tenth.txt`) | `signoff run` | met on the windows read | drc and lvs pass on the sampled windows | drc and lvs pass; the whole run and seeds 1 to 21 pass, 186 of 285 windows read (`runs/drc_windows_1.2.txt`) |
 | IPv4 throughput | 1,000 cycles a thousand descriptors | 1,000 | bench run test=workload | met | 1,000 (same bench) | 1,000 (same bench) |
 | IPv6 throughput | 288 / width cycles each | 3,000 at width 96 | bench run test=workload | met | 3,000 at width 96 | 3,000 at width 96 |
@@ -253,14 +261,14 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 
 Closed:
 
-- The tenth route, at commit ce19019: SIGNOFF PASS (28 passed, the 10 ps
-  hold goal among them) with every own check passing and the hand-off
-  built (22 of 22 read back). It keeps the mends of design review R27
-  and R28 and meets release 1.1's integration margins and the
-  specification's tree balance (design review R29): hold at FF +12.05 ps
-  in every mode, memory clock pins at most 67.5 ps, the worst pin at 84.8%
-  of its slew limit, and the control tree 10.8 ps ahead of the core tree
-  at SS.
+- The tenth route, at commit 093f561: SIGNOFF PASS (28 passed, the 10 ps
+  hold goal and the 12.5 ps setup goal among them) with every own check
+  passing and the hand-off built (22 of 22 read back). It keeps the mends
+  of design review R27 and R28 and meets release 1.1's integration
+  margins and the specification's tree balance (design review R29 and
+  R30): setup at SS +22.42 ps, hold at FF +12.05 ps in every mode, memory
+  clock pins at most 67.5 ps, the worst pin at 84.8% of its slew limit,
+  and the control tree 10.8 ps ahead of the core tree at SS.
 - Releases 1.0 (commit 81ec68f) and 1.1 (commit bdaa7d7) are signed off
   and released, each with SIGNOFF PASS (`--release` too) from a clean
   clone. Both carry the credit and key races of design review R27 and
@@ -283,8 +291,9 @@ Open:
   can't end clean; four attempts are recorded in `runs/margin_eco.rst`,
   and the first layout of the ninth route met it again when its ECO stage
   added one buffer (`runs/concurrency_repair.rst`). A late fix that
-  changes cells costs a whole detailed route; the tenth route's hold fix
-  was made by threshold-voltage swaps in place for that reason.
+  changes cells costs a whole detailed route; the tenth route's hold and
+  setup fixes were made by threshold-voltage swaps in place for that
+  reason.
 - drc reads a sample of windows in each run. On release 1.1's layout,
   drc passed on the whole run and on seeds 1 to 20, which read 182 of
   the die's 285 windows.
@@ -323,12 +332,17 @@ review or a failing test.
   as an extra bench, which the command runs for coverage and mutants
   only, so the own check `make random-seeds` runs them with seeds 1 to
   200.
-- Setup at SS on the tenth route is +3.66 ps (capture, on `cpl_ready` to
-  `u_cpl_stage.tail[1]`), against +12.34 ps on the ninth route and
-  +16.61 ps in release 1.1. The 26 ps hold repair on the global routes
-  put about 4,150 more cells on the block (66,216 placed against 62,064)
-  and left +1.80 ps at SS on the global routes. No setup goal binds the
-  block beyond the specification's period, and no swap for setup was made.
+- Setup at SS rests on the ECO stage's 87 SLVT swaps in place: the 26 ps
+  hold repair on the global routes put about 4,150 more cells on the
+  block (66,216 placed against 62,064), many of them hold buffers on paths
+  near setup, and left +1.80 ps at SS on the global routes and +3.66 ps
+  after routing. The flow does not yet keep setup-critical paths clear of
+  hold buffers before routing.
+- Release 1.1's threshold-voltage step (`eco/margin_vt.tcl`) means to
+  leave alone any cell within 16 ps of hold at FF, but it scales a pin's
+  hold slack, already in ps, by 1e12, so the rule left no cell. Its hold
+  at FF (+10.24 ps) is sign-off's figure of the result. The ECO stage's
+  setup step reads the figure unscaled.
 - Port skew of the core clock is 43.8 ps at SS against 50 ps, on an early
   return-slot register (`u_freelist.return_slot[0][0]`), against 35.3 ps
   on the ninth route: the tree stage's 24-pin bound moves the return
@@ -366,8 +380,8 @@ review or a failing test.
   route, in the flow or as in the margin ECO, since incremental routing
   has not ended clean on this block (Status). Timing-only fixes can be
   made in place by threshold voltage, as the margin ECO does for setup and
-  the ECO stage for the hold between the core and control clocks. From an
-  empty build folder to the GDS took 2 h 7 min on the ninth route, 54 min
+  the ECO stage does for setup and for the hold between the core and
+  control clocks. From an empty build folder to the GDS took 2 h 7 min on the ninth route, 54 min
   of it in detailed routing at 14 threads; the tenth route took 2 h 20 min
   from the tree stage, with 55 min of global routing (most of it the 26 ps
   hold repair, which updates the global routes of each buffer's nets) and
@@ -426,7 +440,9 @@ which makes `6_final`: register clock nets still over 57 ps at SS split,
 then electrical, setup and hold repair to zero slack, with only the
 changed nets routed again, or a copy when nothing changes, then the hold
 between the core and control clocks at FF taken to `ECO_CROSSING_HOLD`,
-12 ps, by SLVT delay buffers at the control root, in place), `make final`, `make gds`, `make layout-picture`, `make unit-picture`, and
+12 ps, by SLVT delay buffers at the control root, and setup at SS taken
+to `ECO_SETUP_VT`, 16 ps, by SLVT cells on the paths within it, both in
+place), `make final`, `make gds`, `make layout-picture`, `make unit-picture`, and
 the own checks `make check-registers check-scan scan-sim mbist-sim
 xcheck-sim slvt-share idle-power mbist-power transitions random-seeds
 concurrency-sim` (each with a `-fails` twin that must reject its bad
@@ -456,7 +472,9 @@ the GDS took 2 h 7 min on the ninth route (8 threads, detailed routing
 at 14 with a peak of 26.6 GB), and a whole `signoff run -j 8` 21 minutes
 more; on the tenth route, from the tree stage, 2 h 27 min with the ECO
 stage's hold step (detailed routing peak 27.3 GB), and the sign-off run
-20 min. The margin ECO (`make margin`, `make margin-signoff`, `eco/`) and
+20 min; the ECO stage with its setup step, the final reports and the GDS
+took 8 min 40 s on the tenth route's routed database at commit 093f561,
+and the sign-off run 21 min 29 s. The margin ECO (`make margin`, `make margin-signoff`, `eco/`) and
 the speed grade (`GRADE=1100mhz`) build at their own commits, bdaa7d7
 and e85b9ee (section Current design).
 

@@ -227,7 +227,12 @@ ECO_SPEF ?= $(STAGE_DIR)/6_3_route.spef
 export ECO_SPEF_SS = $(ECO_SPEF)
 export ECO_SPEF_FF = $(ECO_SPEF)
 
-$(STAGE_DIR)/6_3_route.spef: $(STAGE_DIR)/6_3_route.odb flow/extract.tcl
+# extraction goes by content like the stages: its SPEF carries the date of the run, so an extraction
+# made again only for a newer script date would change the ECO stage's stamp and run it again
+$(STAMP_DIR)/6_3_extract: flow/extract.tcl flow/kit.tcl $(STAGE_DIR)/6_3_route.odb FORCE
+	@$(call stamp,)
+
+$(STAGE_DIR)/6_3_route.spef: $(STAMP_DIR)/6_3_extract
 	$(call run_openroad,flow/extract.tcl,6_3_extract)
 
 $(STAMP_DIR)/6_eco: flow/eco.tcl flow/eco_vt.tcl flow/clock_split.tcl flow/kit.tcl flow/reports.tcl $(SDC_DIR)/flow.sdc $(SDC_DIR)/$(TOP).sdc $(GRADE_FILES) $(STAGE_DIR)/6_3_route.odb $(ECO_SPEF) FORCE

@@ -198,3 +198,15 @@ at FF of +12.05 ps. The IR report at 1.25 times full load (100.63 mW:
 86.52 mW of memories, 14.11 mW over 65,892 cells) reads 13.90 mV (1.99%)
 on VDD and 14.30 mV (2.04%) on VSS, both within 3%, as on the tenth route
 at commit ce19019.
+
+drc
+---
+
+The swaps change only the implant layers of 89 cells. drc seeds 1 to 4
+(``signoff run signoff/kurrajong_rss.toml --only drc --seed N -j 3``, 12
+to 13 min each) passed on the files of commit 093f561; with the whole
+run they read 139 of the die's 285 windows (``runs/drc_windows_tenth.txt``),
+and the windows under the lower-left corners of 87 of the 89 swapped
+cells are among them (a count from ``6_final.def`` against that list).
+Seeds 1 and 2 read the same windows as on the tenth route at commit
+ce19019.

@@ -243,7 +243,7 @@ its netlist, `runs/speed_grade.rst`); it is not a release run.
 | Power workload | the larger of full load and MBIST | full load 80.50 mW; MBIST march 72.32 mW (TT, routed netlist) | `signoff run`, `make mbist-power` | full load is the sign-off workload | full load 80.52 mW; MBIST 72.30 mW | full load 88.53 mW; MBIST 79.35 mW |
 | Idle power | at most 15% of full-load cell power | 11.4% (1.285 of 11.285 mW), typical corner, routed parasitics | `make idle-power` | met | 11.4% (1.287 of 11.322 mW) | 11.3% (1.428 of 12.584 mW) |
 | SLVT share | at most 32% of cells | 0.31% (207 cells: 87 for setup and 2 for the crossing hold by the ECO stage, the rest from the repairs before routing) | `make slvt-share` | met | 0.14% (88 cells) | 0.75% (501 cells) |
-| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass; the whole run and seeds 1 and 2 passed and read 110 of the die's 285 windows (`runs/drc_windows_tenth.txt`) | `signoff run` | met on the windows read | drc and lvs pass on the sampled windows | drc and lvs pass; the whole run and seeds 1 to 21 pass, 186 of 285 windows read (`runs/drc_windows_1.2.txt`) |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass; the whole run and seeds 1 to 4 passed and read 139 of the die's 285 windows, which hold 87 of the ECO stage's 89 swapped cells (`runs/drc_windows_tenth.txt`) | `signoff run` | met on the windows read | drc and lvs pass on the sampled windows | drc and lvs pass; the whole run and seeds 1 to 21 pass, 186 of 285 windows read (`runs/drc_windows_1.2.txt`) |
 | IPv4 throughput | 1,000 cycles a thousand descriptors | 1,000 | bench run test=workload | met | 1,000 (same bench) | 1,000 (same bench) |
 | IPv6 throughput | 288 / width cycles each | 3,000 at width 96 | bench run test=workload | met | 3,000 at width 96 | 3,000 at width 96 |
 | Latency, accept to `cpl_valid` | at most 12 cycles | IPv4 8, IPv6 10, asserted on every uncontended descriptor | bench, all runs | met | IPv4 8, IPv6 10 | IPv4 8, IPv6 10 |
@@ -277,8 +277,9 @@ Closed:
 Open:
 
 - The tenth route has no release run from a clean clone. drc passed on
-  its whole run and on seeds 1 and 2, which read 110 of the die's 285
-  windows (`runs/drc_windows_tenth.txt`); the rest are unread.
+  its whole run and on seeds 1 to 4 at commit 093f561, which read 139 of
+  the die's 285 windows (`runs/drc_windows_tenth.txt`); the rest are
+  unread.
 - Release 1.2, the 1.1 GHz speed grade: routed and timed clean at
   909 ps (SIGNOFF OPEN at e85b9ee) on the RTL before the mends of R27
   and R28. It has not been implemented again at the mended RTL, and its

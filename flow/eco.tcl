@@ -148,9 +148,10 @@ if {[info exists ::env(ECO_CROSSING_HOLD)]} {
 # The hold buffers of the global-route hold margin sit on paths near setup, and the repair above
 # stops at zero slack. Each combinational LVT cell on a path at SS within ECO_SETUP_VT (ps) of setup
 # goes to the SLVT flavour of the same cell, in place. Hold buffers, clock cells and sequential cells
-# stay. A cell is left alone where a pin of it is within ECO_SETUP_VT_HOLD (ps) of hold at FF, since a
-# faster cell takes hold margin from the paths through it, and a swap is taken back where a hold path
-# at FF through it ends below ECO_SETUP_VT_HOLD_FLOOR (ps). Rounds go on while a round swaps a cell.
+# stay. A cell is left alone where a pin of it is within ECO_SETUP_VT_HOLD (ps) of hold, since a
+# faster cell takes hold margin from the paths through it, and a swap is taken back where a pin of the
+# cell then lies within ECO_SETUP_VT_HOLD_FLOOR (ps) of hold. A pin's hold is the worst over both
+# corners, which is FF's on this block. Rounds go on while a round swaps a cell.
 # The flow constraints hold no mode's case values, so the paths found here cover every mode.
 proc setup_ss {} {
     expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}
@@ -174,6 +175,19 @@ proc pin_hold {inst} {
         }
     }
     return $worst
+}
+
+# cell of a path point's output pin, or NULL for a port
+proc point_inst {point} {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+        return NULL
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || $db_pin eq ""} {
+        return NULL
+    }
+    $db_pin getInst
 }
 
 # LVT cells that may go to SLVT for setup: combinational, not a hold buffer, not on a clock net
@@ -214,9 +228,7 @@ if {[info exists ::env(ECO_SETUP_VT)]} {
         set chosen [dict create]
         foreach path $paths {
             foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                if {[get_property $pin direction] ne "output"} continue
-                set inst [[sta::sta_to_db_pin $pin] getInst]
+                set inst [point_inst $point]
                 if {$inst eq "NULL"} continue
                 set name [$inst getName]
                 if {[dict exists $chosen $name] || [dict exists $setup_kept $name]} continue
@@ -238,29 +250,17 @@ if {[info exists ::env(ECO_SETUP_VT)]} {
             dict set setup_swapped $name $before
             lappend swapped_now $name
         }
-        # swaps on hold paths at FF that now end below the floor are taken back
+        # A swap is taken back where a pin of the cell now lies within the floor of hold: a pin's
+        # slack_min is the worst hold of every path through it. Taking a swap back only slows
+        # paths, so one pass leaves every kept swap above the floor.
         set back 0
-        if {[llength $swapped_now]} {
-            set now [dict create]
-            foreach name $swapped_now {
-                dict set now $name 1
-            }
-            foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 2000 -endpoint_path_count 10 \
-                    -slack_max $hold_floor] {
-                foreach point [get_property $path points] {
-                    set pin [get_property $point pin]
-                    if {[get_property $pin direction] ne "output"} continue
-                    set inst [[sta::sta_to_db_pin $pin] getInst]
-                    if {$inst eq "NULL"} continue
-                    set name [$inst getName]
-                    if {![dict exists $now $name]} continue
-                    replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $setup_swapped $name]] 0]
-                    dict unset setup_swapped $name
-                    dict unset now $name
-                    dict set setup_kept $name 1
-                    incr back
-                }
-            }
+        foreach name $swapped_now {
+            set inst [$block findInst $name]
+            if {[pin_hold $inst] >= $hold_floor} continue
+            replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $setup_swapped $name]] 0]
+            dict unset setup_swapped $name
+            dict set setup_kept $name 1
+            incr back
         }
         puts [format "eco: setup round %d, %d paths within %.1f ps, %d cells to SLVT, %d left for hold, %d taken back, setup at SS %.2f ps, hold at FF %.2f ps" \
             $round [llength $paths] $setup_bound [expr {[llength $swapped_now] - $back}] $held $back [setup_ss] [hold_ff]]

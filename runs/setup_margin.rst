@@ -40,7 +40,8 @@ files before any other change (``signoff run signoff/kurrajong_rss.toml
    figures: period_ns=1 setup_slack_ns=0.003656 hold_slack_ns=0.012049 ...
 
 The other goals of that run report errors only because their figures
-come from checks that ``--only`` left out (bench, size).
+(the bench's throughput and the die area) come from checks that
+``--only`` left out.
 
 Cause
 -----
@@ -49,7 +50,7 @@ The 26 ps hold repair on the global routes added about 4,150 cells, and
 its hold buffers sit on paths near setup: the worst path, ``cpl_ready``
 to ``u_cpl_stage.tail[1]``, passes two ``HB4xp67`` (90.0 and 76.8 ps at
 SS), and the next ones, from ``meta_data[288]`` to
-``u_ingress.ing_slice``, pass three (about 250 ps). Setup after hold is
+``u_ingress.ing_slice``, pass three (245.7 ps). Setup after hold is
 repaired on the global routes to a 5 ps margin, which ended at +1.80 ps,
 and the ECO stage repairs setup to zero margin, so nothing brought setup
 back. Release 1.1 had regained its setup with a threshold-voltage step
@@ -99,7 +100,8 @@ the ECO stage ran again. The ECO stage's log:
    eco: 87 cells into SLVT for setup
    eco: no net to route again, 89 cells to swap in place (eco_vt_swaps.txt)
 
-No candidate had a pin within 16 ps of hold at FF: the paths near setup
+No candidate had a pin within 16 ps of hold at FF, and no swap was taken
+back: the paths near setup
 carry hold buffers, and their cells keep 50 ps or more of hold (the
 ``cpl_ready`` path's ``NAND2x1``, ``AOI22x1`` and hold buffer read 80.8,
 55.0 and 51.3 ps). The 87 cells are mostly ``AND3x1`` (18), ``AO21x1``
@@ -119,6 +121,33 @@ extraction):
 
 Their clock arrival lines equal the tenth route's at commit ce19019 line
 for line, so the clock insertion table of ``runs/tree_margin.rst`` holds.
+
+Hold guards
+-----------
+
+Since neither guard acted on the tenth route at the flow's settings, the
+ECO stage was run in scratch sessions on the same routed database and
+SPEF with tighter guards (4 threads, each writing only its swap list):
+
+- ``ECO_SETUP_VT_HOLD=60``, floor 40 ps: the run stopped in its first
+  round with ``invalid command name "NULL"``. The take-back walked the
+  points of hold paths at FF and asked each output pin for its cell, and
+  an output port has none; the setup search had the same fault, which
+  the tenth route's paths within 16 ps of setup, all between registers or
+  from input ports, did not meet. Both skip ports now.
+- Again, with the fault mended: ``44 cells to SLVT, 43 left for hold, 0
+  taken back, setup at SS 9.48 ps, hold at FF 12.05 ps``. The floor did
+  not act, since its path search took the 2,000 worst hold paths of each
+  group, among which no swapped cell lay.
+- ``ECO_SETUP_VT_HOLD=0``, floor 60 ps, same search: 87 cells to SLVT and
+  none taken back, although 43 of them have a pin within 60 ps of hold.
+  The take-back now reads each swapped cell's pins instead, whose
+  ``slack_min`` is the worst hold of every path through them.
+- Again, with the take-back on pins: ``42 cells to SLVT, 0 left for
+  hold, 45 taken back, setup at SS 9.48 ps, hold at FF 12.05 ps``.
+
+Both changes are in commit 75c6feb; at the flow's settings they leave
+the tenth route's swaps as they were (section Files at commit 75c6feb).
 
 Sign-off
 --------
@@ -210,3 +239,14 @@ and the windows under the lower-left corners of 87 of the 89 swapped
 cells are among them (a count from ``6_final.def`` against that list).
 Seeds 1 and 2 read the same windows as on the tenth route at commit
 ce19019.
+
+Files at commit 75c6feb
+-----------------------
+
+``make final gds`` in the same build folder at commit 75c6feb ran the
+ECO stage again (its script had changed) and gave the same log lines as
+above: 87 cells to SLVT, none left for hold, none taken back. The swap
+list, ``6_final.odb``, ``6_final.def`` and ``6_final.v`` equal those of
+commit 093f561 (sha256sum), so the final reports, the GDS and the stages
+after them did not run again, and the sign-off figures above hold for
+the files of commit 75c6feb.

@@ -24,7 +24,9 @@ in `runs/kurrajong_rss_layout.png` (`make layout-picture`).
 The tenth route is the block laid out with the flow of commit ce19019 on
 the RTL of commit 8c5e567 (`runs/tree_margin.rst`, design review R29),
 and taken through the ECO stage of commit 093f561, which adds the setup
-step (`runs/setup_margin.rst`, design review R30). It carries:
+step (`runs/setup_margin.rst`, design review R30); the ECO stage of
+commit 75c6feb, whose setup step skips ports and reads hold on pins, gives
+the same files byte for byte. It carries:
 
 - the RTL mends for the interface's concurrency rules (interface,
   Concurrent requests; design review R27 and R28): `QUOTA`, `BORROW` and
@@ -338,7 +340,11 @@ review or a failing test.
   block (66,216 placed against 62,064), many of them hold buffers on paths
   near setup, and left +1.80 ps at SS on the global routes and +3.66 ps
   after routing. The flow does not yet keep setup-critical paths clear of
-  hold buffers before routing.
+  hold buffers before routing. The step's two hold guards (no swap of a
+  cell within 16 ps of hold at FF, a swap taken back below 12 ps) found
+  nothing to act on at these settings; they were seen to act only in
+  scratch sessions with tighter settings (`runs/setup_margin.rst`,
+  section Hold guards).
 - Release 1.1's threshold-voltage step (`eco/margin_vt.tcl`) means to
   leave alone any cell within 16 ps of hold at FF, but it scales a pin's
   hold slack, already in ps, by 1e12, so the rule left no cell. Its hold
@@ -428,9 +434,10 @@ detailed route running beside it. Since commit d11bb30, `signoff run --early`
 runs at make's thread count and beside `check-floorplan-fails` (158 s at 6
 threads on the eighth route's placed database, against 318 s on one),
 and stage stamps take a temporary name of their own, so that two makes can
-check them side by side. `.ci/run` on a new clone of commit 2c57e01, with an
-empty build folder and an empty `HOME`, took 1,207 s (10 passed, 0
-failed), with a drc run of the sign-off command beside it for most of that time.
+check them side by side. `.ci/run` on a new clone of commit 7e70923, with an
+empty build folder and an empty `HOME`, took 1,122 s (10 passed, 0
+failed), with sessions of the ECO stage at 4 threads beside it for part of
+that time.
 
 Other targets: `make synth`, `make floorplan`, `make ir`, `make place`,
 `make scan`, `make cts`, `make global_route` (register clock nets over

@@ -72,7 +72,7 @@ earlier stage run again.
 PASS (28 passed, the hold and setup goals among them) on its files at
 commit 093f561, every own check passed on its netlist, and `make handoff`
 built and read back its views (22 of 22 read back,
-`runs/handoff/summary.txt`). Release 1.1's five margins and the
+`runs/handoff/summary.txt`). Release 1.1's four margins and the
 specification's tree balance are met: setup at SS +22.42 ps (goal
 12.5 ps), hold at FF +12.05 ps in every mode (goal 10 ps), memory clock
 pins at most 67.5 ps at SS (goal 70 ps by the flow's drivers, 100 ps by
